@@ -57,3 +57,8 @@ min = 3.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline frozen at RTL freeze from the 53% utilization: die 310.338 x 207.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 64352
