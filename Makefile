@@ -18,7 +18,7 @@ export ROB_DEPTH
 # Test command: make ci
 .PHONY: ci function-ci tools-check all synth floorplan place cts route eco final signoff views early check-floorplan check-floorplan-bad \
         ir-estimate flow-ci clock-report own-checks scan-sim-final floorplan-final clock-report-final \
-        cells-final signoff-figures signoff-figures-bad clean FORCE
+        cells-final hold-census signoff-figures signoff-figures-bad clean FORCE
 all: place
 
 # Content stamps
@@ -212,7 +212,7 @@ clock-report:
 # checks run on the same layout and on the files that the sign-off run leaves. The target fails
 # when the verdict is FAIL or any own check fails; each own check runs whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
-OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final signoff-figures \
+OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
               signoff-figures-bad
 
 signoff: views
@@ -235,6 +235,13 @@ clock-report-final: $(BUILD)/final.odb
 
 cells-final: $(BUILD)/final.v
 	python3 scripts/cell_stats $(BUILD)/final.v
+
+# Hold buffers of the final netlist by the class of path they delay
+hold-census: $(BUILD)/final.v
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/hold_census $(BUILD)/final.v $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --csv $(BUILD)/reports/hold_census.csv > $(BUILD)/reports/hold_census.txt; \
+	  status=$$?; cat $(BUILD)/reports/hold_census.txt; exit $$status
 
 # Latency, SRAM power, the worst drop per rail and the drop map, from the sign-off run's files
 signoff-figures:

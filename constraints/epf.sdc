@@ -94,11 +94,14 @@ set_output_delay {*}$scan_clock -min 0 $scan_outputs
 
 # Test controls
 # scan_en and test_mode are static in each mode and free only in the flow, where they are timed on
-# scan_clk so that the scan_en tree is repaired to its clock.
+# scan_clk so that the scan_en tree is repaired to its clock. They count from the registers' mean
+# arrival like the scan ports, since from the bare clock edge their hold would ask for the whole
+# insertion delay on every path to a scan enable and to the scan outputs.
 if {$epf_mode eq "flow"} {
   set test_inputs [get_ports {scan_en test_mode}]
-  set_input_delay -clock scan_clk -max 2000 $test_inputs
-  set_input_delay -clock scan_clk -min 0 $test_inputs
+  set test_clock [at_mean_arrival scan_clk]
+  set_input_delay {*}$test_clock -max 2000 $test_inputs
+  set_input_delay {*}$test_clock -min 0 $test_inputs
 }
 
 # Reset
