@@ -81,3 +81,49 @@ load_ff = 4.0
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Faults
+# The own checks run make with -o on the built file they read, since the copy's dates could
+# otherwise make the stamps rebuild the layout.
+[[fault]]
+name = "turned_bank"
+build = "sh tests/faults/turn_bank.sh"
+command = "make -o build/flow/placed.def check-floorplan"
+says = "is R0, not R180"
+needs = ["build/flow/placed.def"]
+
+[[fault]]
+name = "scan_gate_or"
+build = "sh tests/faults/scan_gate_or.sh"
+command = "make -o build/flow/placed.def check-floorplan"
+says = "chain 3 forks or breaks"
+needs = ["build/flow/placed.def"]
+
+[[fault]]
+name = "cut_chain"
+build = "sh tests/faults/cut_chain.sh"
+command = "make -o build/flow/final.v scan-sim SCAN_NETLIST=build/flow/final.v"
+says = "scan flops on no chain"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "no_done_reset"
+patch = "tests/xcheck/no_done_reset.patch"
+command = "make -o build/flow/synth.v xcheck"
+says = "xcheck: FAIL on the RTL"
+needs = ["build/flow/synth.v"]
+
+[[fault]]
+name = "answer_not_held"
+patch = "tests/faults/answer_not_held.patch"
+fails = "bench:run/test=ordering"
+
+[[fault]]
+name = "lookup_at_rmw_read"
+patch = "tests/faults/lookup_at_rmw_read.patch"
+fails = "bench:run/test=ordering"
+
+[[fault]]
+name = "retire_at_table_write"
+patch = "tests/faults/retire_at_table_write.patch"
+fails = "bench:run/test=config"
