@@ -18,7 +18,7 @@ export ROB_DEPTH
 # Test command: make ci
 .PHONY: ci function-ci tools-check all synth floorplan place cts route eco final signoff views early check-floorplan check-floorplan-bad \
         ir-estimate flow-ci clock-report own-checks scan-sim-final floorplan-final clock-report-final \
-        cells-final hold-census signoff-figures signoff-figures-bad clean FORCE
+        cells-final hold-census signoff-figures signoff-figures-bad ir-hotspots clean FORCE
 all: place
 
 # Content stamps
@@ -259,6 +259,12 @@ signoff-figures-bad:
 	  echo "signoff-figures-bad: the script passed a 4.8% drop"; exit 1; fi
 	@grep 'FAIL VDD' $(FIGURES_BAD)/figures.txt
 	@echo "signoff-figures-bad: the script failed on the lowered pin, as it must"
+
+# Hot spots of the static drop per rail, with the grid, bumps and load around each, from the
+# sign-off run's files and the final DEF that it judged
+ir-hotspots:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/ir_hotspots $(BUILD)/final.def $(SIGNOFF_OUT) $(BUILD)/reports
 
 clean:
 	rm -rf $(BUILD)
