@@ -10,39 +10,65 @@ and configure it. The ports and their behaviour are specified in ``doc/interface
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout of the repository into
-``build/flow/views``, and ``make signoff`` runs the whole sign-off on the same layout. Run r08 is
-the layout that the figures in the README come from.
+Every view is built from the block's final database by ``make views``, into
+``build/flow/views/final``. The abstract and the three timing models are also committed in
+``views/`` at the top of the repository, so you can place the block and time the chip without
+building the layout. The committed views were built from the final database of run r10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - View
-     - Content
-   * - GDS (``final.gds``)
-     - the full layout, the kit's cell layouts merged; the SRAM cells stay empty, since the kit
-       has no layout for them
+     - Content and use
+   * - GDS (``epf.gds``)
+     - the full layout with the kit's cell layouts merged, for the chip's GDS; the SRAM cells
+       stay empty, since the kit has no layout for them
    * - LEF (``epf.lef``)
-     - the abstract: outline, pins, routing obstructions on M1 to M7, power straps on M8 and M9
+     - the abstract for placing and routing the block: outline, pins, routing obstructions on M1 to
+       M7 and the power straps on M8 and M9
    * - Liberty (``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``)
-     - a timing model of the func mode, one file per corner (SS at 0.63 V and 100 °C, TT and FF)
-   * - Netlist (``final.v``)
-     - the final Verilog, with scan stitched and the SRAMs as fakeram7 instances
-   * - SPEF (``epf.spef``)
-     - parasitics extracted from the final layout (ASAP7 has one RC set)
-   * - SDC (``handoff.sdc``, ``epf.sdc``)
-     - the block's constraints for the func and shift modes (``EPF_MODE``) without the driving
-       cells, and the func constraints as the timer wrote them for the slow model
+     - a timing model of the func mode for each corner (SS at 0.63 V and 100 °C, TT at 0.70 V and
+       25 °C, FF at 0.77 V and 0 °C), for chip-level timing with the block as one cell
+   * - Netlist (``epf.v``)
+     - the final Verilog without taps and fillers, with scan stitched and the SRAMs as fakeram7
+       instances, for gate-level simulation and flat timing
+   * - SPEF (``epf_slow.spef``, ``epf_typical.spef``, ``epf_fast.spef``)
+     - the parasitics of the final layout for each corner, for flat timing with the netlist
+   * - SDC (``epf_func.sdc``, ``epf_shift.sdc``)
+     - the block's sign-off constraints of each mode, written flat, for timing the block alone
+       with its netlist and SPEF
    * - IR report
      - ``make signoff-figures`` on the sign-off run: worst drop per rail, the drop map and each
        SRAM's power; sign-off's ``power/instances.tsv`` holds the power of every instance
 
-The SRAMs have a typical-only Liberty, so the timing figures that rest on them carry a 10% derate
-and are estimates. The Liberty views are written one corner a session, from the block's SDC without
-its driving-cell lines, so that the clock port's driver is not counted into each arc. Their arcs
-count from the clk pin with the block's tree propagated, so they include its insertion delay, and you
-must not add it again.
+The Liberty views are written one corner a session, so that each corner's model keeps its own
+clock-to-output delays. They are made from the block's func constraints without the input driving
+cells, so that the clock port's driver is not counted into each arc. Their arcs count from the clk
+pin with the block's tree propagated, so they include its insertion delay, and you must not add it
+again. The SRAMs have a typical-only Liberty, so the timing figures that rest on them carry a 10%
+derate and are estimates.
+
+Each corner's SPEF comes from an extraction of its own, but the kit has one set of extraction rules
+and the flow gives the vias fixed resistances (17.2 Ω on V1 to V3 down to 6.3 Ω on V8 and V9). The
+three files therefore describe the same wires. In run r10 they agree on all but 12 of the 65,332
+nets, and on those the total resistance and capacitance differ by less than 0.1%. Only the cells'
+Liberty differs between corners. Note that the wire resistance at SS is not raised for its 100 °C.
+
+The mode SDCs are the constraints that sign-off judges, with ``EPF_MODE`` set to func or shift
+and every query expanded. They keep the BUFx2 input drivers of the SS library and the 4 fF output
+loads, which you replace with the real neighbours when you time the block in place. The lane and
+scan budgets count from the clock pin of one register near the tree's mean arrival at SS and FF,
+which the files name as a fixed reference pin.
+
+To rebuild the views after a change to the layout, run ``make views`` and then
+``make views-commit``, which copies the abstract and the three Liberty files to ``views/``. Commit
+them with the change. Each committed file's first line names the database it was built from. When
+sign-off checks the committed views, the abstract must equal the one just built, comment lines
+included, and the Liberty figures must agree within 1% or 0.5 ps. To build the views from another
+saved database, set ``VIEW_SOURCE`` (for example ``make views VIEW_SOURCE=build/flow/NAME.odb``).
+The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, and the views go to
+``build/flow/views/NAME``. On 4 threads ``make views`` takes about 80 s.
 
 
 Pins
