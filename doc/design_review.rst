@@ -7,8 +7,8 @@ are the findings of that review. R16 and R17 are cases found later, which change
 and were added with their fixes. The last column names the testbench run, the project's check or the
 sign-off check that covers each row, and what it has shown so far.
 
-The design has been taken to a routed layout (runs r07 and r08), judged by whole sign-off runs
-(``runs/signoff_final.rst``) and the project's own checks. Rows that rest on the final layout name
+The design has been taken to a routed layout (runs r07, r08 and r10), judged by whole sign-off runs
+(``runs/signoff_final.rst``, ``runs/base_closure.rst``) and the project's own checks. Rows that rest on the final layout name
 their run.
 
 .. list-table::
@@ -86,7 +86,7 @@ their run.
        trunk and 160 to 240 ps of tree, near 450 ps against 350 ps.
      - high
      - Trunk taps with matched delay in the west region, the central channel and the east region.
-     - Insertion delay, at most 350 ps at SS: 344.9 ps at the latest register of r08 (mean 331.5 ps),
+     - Insertion delay, at most 350 ps at SS: 344.4 ps at the latest register of r10 (mean 331.7 ps),
        by ``make clock-report-final``, with an SLVT tree and every branch aimed at the latest branch
        less its pads. r07, with an LVT tree, read 414.5 ps (``runs/clock_tree.rst``).
    * - R8
@@ -96,15 +96,15 @@ their run.
      - Gates at one depth below the east tap, each gated net listed for the tree builder, gated and
        free branches balanced by script. At ROB_DEPTH 16 the block has 72 gates, 64 in the reorder
        buffers and 8 on the banks' RMW registers.
-     - Skew 23.9 ps at SS on r08 (``make clock-report-final``), against 80 ps. Sign-off clocks passes
-       on r07 (full4) and r08 (full5).
+     - Skew 22.7 ps at SS on r10 (``make clock-report-final``), against 80 ps. Sign-off clocks passes
+       on r07 (full4), r08 (full5) and r10 (full6).
    * - R9
      - The SRAMs' Liberty already charges about 3.0 mW each at the clock pin. Adding 6 and 1.5 mW on
        top put 90 mW of SRAM load into the analysis.
      - medium
      - 3.0 mW added to each 256x256, so it draws its specified 6 mW. Nothing added to the 256x32,
        whose 3.0 mW exceeds its 1.5 mW, a known conservatism.
-     - ``make ir-estimate`` and sign-off's power settings add 3.0 mW to each 256x256 only. In full5
+     - ``make ir-estimate`` and sign-off's power settings add 3.0 mW to each 256x256 only. In full6
        each 256x256 draws 6.29 to 6.32 mW and each 256x32 3.17 to 3.21 mW
        (``make signoff-figures``).
    * - R10
@@ -113,8 +113,8 @@ their run.
        at SS.
      - medium
      - Power and drop taken at SS, 2.4% of 0.63 V.
-     - ``make ir-estimate`` prices the load at SS. Sign-off ir at SS passes in full5: VDD 1.35%,
-       VSS 1.91%.
+     - ``make ir-estimate`` prices the load at SS. Sign-off ir at SS passes in full6: VDD 1.35%,
+       VSS 1.80%.
    * - R11
      - 12 bumps a rail carry about 11 mW each, against 4 mW a bump in the kit's 1.3% case. Scaling
        gives 2.0 to 3.7% against 2.4%, with die corners up to 90 µm from a bump of one rail.
@@ -122,7 +122,7 @@ their run.
      - Both rails' M9 straps under every pad, wide M8 and M9 straps, and a drop estimate at placement
        with the load spread by region, held to 2.0% before freeze, corners included.
      - ``make ir-estimate`` passes on run p07 at 1.27% on VDD and 1.38% on VSS, with the worst corner
-       at 1.18%. Sign-off ir on +test=virus passes in full5 at 1.35% and 1.91% (limit 2.4%); the
+       at 1.18%. Sign-off ir on +test=virus passes in full6 at 1.35% and 1.80% (limit 2.4%); the
        drop map is ``doc/images/ir_map.png``.
    * - R12
      - The SRAM inputs need 50 ps of hold, about five buffers on each of 2,296 inputs, and scan hold
@@ -131,10 +131,10 @@ their run.
      - SRAM clock pins arrive about 50 ps ahead of the register leaves, so hold is met by arrival.
        The laid-out count is reported beside the synthesized one.
      - Hold reads -2.3 ps at placement with ideal clocks (run p07), left to hold repair after the
-       tree. 58,690 cells placed against 51,292 synthesized. On r08 the SRAM clock pins arrive 37 to
+       tree. 58,690 cells placed against 51,292 synthesized. On r10 the SRAM clock pins arrive 37 to
        55 ps ahead of the registers' mean at the clock tree stage, sign-off hold passes at every
-       corner (full5), and the final layout holds 62,965 cells, 3,953 of them hold buffers, mostly
-       on scan shift paths, against 51,223 synthesized.
+       corner (full6), and the final layout of r10 holds 62,876 cells, 3,839 of them hold buffers, mostly
+       on scan shift paths and SRAM inputs, against 51,223 synthesized (``make hold-census``).
    * - R13
      - A protocol model with one replay entry never lets a younger copy pass an older one, so its
        order and deadlock checks pass without any reordering.

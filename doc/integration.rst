@@ -113,8 +113,8 @@ Clock
 clk enters on the west edge within 5 µm of the southwest corner, where the pipe's clock spine ends.
 From that pin the block's insertion delay is at most 350 ps and its skew at most 80 ps at SS, to
 match the neighbouring stages, and its port registers are within 30 ps of their mean arrival. Run
-r08 reads 344.9 ps of insertion at the latest register (331.5 ps mean), 23.9 ps of skew and port
-registers within 11.6 ps of the mean at SS (``runs/clock_tree.rst``).
+r10 reads 344.4 ps of insertion at the latest register (331.7 ps mean), 22.7 ps of skew and port
+registers within 10.3 ps of the mean at SS (``runs/clock_tree.rst``).
 
 scan_clk enters beside clk. The block selects it with a clock mux inside the block when test_mode is
 1, so the chip adds no clock mux for it. The block has no clock output.
@@ -139,8 +139,9 @@ share is then tightened in its sign-off limits. Until that split is agreed, the 
 
 The IR report is made with the block's power-virus run (+test=virus), which keeps all lanes full,
 puts the copies of a cycle on different banks and toggles every read bus each cycle. Sign-off's
-analysis of run r08 at SS, fed at the pads, reads 1.35% on VDD and 1.91% on VSS at 98.7 mW
-(``runs/signoff_final.rst``, drop map in ``doc/images/ir_map.png``).
+analysis of run r10 at SS, fed at the pads, reads 1.35% on VDD and 1.80% on VSS at 98.8 mW, and
+1.69% and 2.25% at 1.25 times that power (``runs/base_closure.rst``, drop maps in
+``doc/images/ir_map.png`` and ``doc/images/ir_margin_map.png``).
 
 
 Test

@@ -14,7 +14,7 @@ ordering rules in ``doc/interface.rst`` and the chip-level rules in ``doc/integr
 The design has been taken to a routed layout and GDS and judged by the whole sign-off run, and
 RTL freeze is declared (see RTL freeze below). A measured figure in this document names the run
 that gave it. Runs s16 to s32 are the trial syntheses of ``runs/synth_depth.rst``, runs p01 to p07
-and c01 to r08 the layout runs of ``runs/runs.csv``, and +test names a testbench run. A figure
+and c01 to r10 the layout runs of ``runs/runs.csv``, and +test names a testbench run. A figure
 without a run is a target or a planning estimate.
 
 RTL freeze
@@ -384,7 +384,7 @@ r06 of ``runs/runs.csv``).
    * - Utilization at floorplan
      - 52.96%
    * - Utilization of the final layout, fill cells aside
-     - 54.75% (run r08)
+     - 54.77% (run r10)
 
 The floorplan takes the frozen core from ``flow/config.mk`` (CORE_WIDTH, CORE_HEIGHT) and no longer
 follows the synthesized area. An RTL change after freeze that moves the utilization at floorplan
@@ -459,10 +459,12 @@ ends. epf_clock_mux sits at that corner and selects scan_clk when test_mode is 1
 and SRAM clock pins hang on its output. scan_clk (100 MHz) is asynchronous to clk. Since the select is
 ordinary logic, the constraints define both clocks on their ports and set test_mode by case analysis
 in each sign-off mode. The flow leaves test_mode free and declares the two clocks logically
-exclusive.
+exclusive. There scan_en and test_mode are timed on scan_clk from the registers' mean arrival, like
+the scan ports, so hold repair adds no buffers on their paths to the scan enables and the
+scan-out gates.
 
 This section gives the clock tree's plan and targets; ``runs/clock_tree.rst`` records how the
-built tree meets them (run r08: insertion 344.9 ps at the latest register at SS, skew 23.9 ps).
+built tree meets them (run r10: insertion 344.4 ps at the latest register at SS, skew 22.7 ps).
 
 A trunk on M6 and M7, with double width and double spacing, runs from the mux through the west region
 and east along the central channel. It has taps with matched delay in the west region, in the central
@@ -632,8 +634,8 @@ that the load is at least 130 mW, spread evenly over the cells of each region. T
 about 2.0 W/mm², where the reorder buffers hold half of the cells' load, and both rails' worst points
 lie there, beside the split-horizon tables and east of the last column of bumps. That area is cleared
 with added straps and vias and by spreading clock buffers, with timing closed on the same database.
-The sign-off run of r08 gives 1.35% on VDD and 1.91% on VSS at 98.7 mW of virus power, with the
-worst VSS point at the top edge beside bank 1 (``runs/signoff_final.rst``). ``make signoff-figures``
+The sign-off run of r10 gives 1.35% on VDD and 1.80% on VSS at 98.8 mW of virus power, with the
+worst VSS point at the top edge beside bank 1 (``runs/base_closure.rst``, ``runs/ir_hotspots.rst``). ``make signoff-figures``
 takes the worst drop per rail and the drop map from the run's own voltage files.
 
 
@@ -666,7 +668,7 @@ with zero minimum port delay.
 The 50 ps SRAM input hold is met at FF by the early SRAM clock. Synthesis may use RVT, LVT and SLVT
 cells. SLVT is used only where a path needs it and in the clock tree, and stays at or below 25% of
 instances, for the pipe's leakage budget. Run s16 came out 97% RVT, and met the clock by the
-synthesis estimate; the final layout of r08 is 3.3% SLVT.
+synthesis estimate; the final layout of r10 is 3.8% SLVT.
 
 
 Test
@@ -863,7 +865,7 @@ the final layout (see the README).
 Targets
 -------
 
-The results below come from the final layout of run r08 and its whole sign-off run full5, unless
+The results below come from the final layout of run r10 and its whole sign-off run full6, unless
 the source says otherwise. Paths and power that touch the SRAMs rest on their typical-only views,
 so those figures are estimates.
 
@@ -878,48 +880,49 @@ so those figures are estimates.
      - Judged by
    * - Clock period at SS
      - 889 ps
-     - worst setup slack +74.1 ps (func)
-     - full5
+     - worst setup slack +93.2 ps (func)
+     - full6
      - sign-off slack and sdc
    * - Hold at every corner
      - no negative slack
-     - worst hold slack +11.7 ps (FF)
-     - full5
+     - worst hold slack +10.2 ps (FF)
+     - full6
      - sign-off slack
    * - Lane input and output delays
      - 355 ps and 445 ps
      - constrained in func and shift from the registers' mean arrival
-     - full5
+     - full6
      - sign-off sdc and slack
    * - Clock insertion delay
      - at most 350 ps
-     - 344.9 ps at the latest register, 331.5 ps mean, at SS
-     - r08
+     - 344.4 ps at the latest register, 331.7 ps mean, at SS
+     - r10
      - project clock report
    * - Clock skew
      - at most 80 ps
-     - 23.9 ps at SS
-     - r08
+     - 22.7 ps at SS
+     - r10
      - project clock report
    * - Registers on port paths
      - within 30 ps of the mean (sign-off: 5% of the period)
-     - within 11.8 ps at every corner
-     - r08, full5
+     - within 11.9 ps at every corner
+     - r10, full6
      - project clock report, sign-off clocks
    * - SLVT share
      - at most 25% of instances
-     - 3.3%
-     - r08
+     - 3.8%
+     - r10
      - project clock report
    * - Utilization
      - 53%
-     - 52.96% at floorplan, 54.75% final, fill cells aside
-     - r08
+     - 52.96% at floorplan, 54.77% final, fill cells aside
+     - r10
      - ``make check-floorplan``, sign-off placement
    * - Static IR drop
      - 2.4% per rail at virus power, 2.0% for the estimate before freeze
-     - VDD 1.35%, VSS 1.91% at virus power; estimate 1.27% and 1.38% at placement (p07)
-     - full5; p07
+     - VDD 1.35%, VSS 1.80% at virus power (1.69% and 2.25% at 1.25 times virus power); estimate
+       1.27% and 1.38% at placement (p07)
+     - full6; p07
      - sign-off ir, ``make ir-estimate`` at placement
    * - Throughput
      - at least 3.5 copies a cycle
@@ -933,8 +936,8 @@ so those figures are estimates.
      - sign-off goals
    * - Synthesized cells
      - about 50,000, at most 100,000
-     - 51,211 (sign-off's count; 51,223 by ``scripts/cell_stats``), 62,965 after layout
-     - full5, r08
+     - 51,211 (sign-off's count; 51,223 by ``scripts/cell_stats``), 62,876 after layout
+     - full6, r10
      - sign-off size
 
 Run records are kept in ``runs/`` and summarized in the README.

@@ -24,6 +24,9 @@ Record                      Subject
 ``routing.rst``             routing, the ECO on the routed database and the final layout
 ``signoff_full1.rst``       the first whole sign-off run, on an earlier routed layout
 ``signoff_final.rst``       the whole sign-off runs of r06 and r07, worst paths, own checks
-``signoff.csv``             the main figures of sign-off run full5 (r08), written by
+``base_closure.rst``        the base layout r10, its hold buffers by class and its whole
+                            sign-off run full6
+``ir_hotspots.rst``         the hot spots of the static drop on r08 and their causes
+``signoff.csv``             the main figures of sign-off run full6 (r10), written by
                             ``signoff run --record``
 ==========================  ======================================================

@@ -75,6 +75,7 @@ r05   414.1            29.6         13.6           27.9          67,016
 r06   443.4            102.5        57.5           28.9          65,110
 r07   414.5            33.6         17.9           28.9          65,623
 r08   344.9            23.9         11.6           28.6          62,965
+r10   344.4            22.7         10.3           28.6          62,876
 ====  ===============  ===========  =============  ============  ==============
 
 r06 and r07 are the first builds from an empty build folder, with the tree's buffers and nets
@@ -164,11 +165,51 @@ On r08 the clock report reads, on the final database:
 The SRAM clock pins arrive 36.7 to 55.3 ps ahead of the registers' mean at the tree stage, and
 the hold buffers fell from 6,126 (r07) to 3,953.
 
-Margins
--------
+Insertion margin
+----------------
 
-Insertion meets the 350 ps limit by 5.1 ps at the latest register, which is thin: it is judged
-midway between the early and late arrival, and the latest late arrival is 370.5 ps.
-The trunk's stages, or the reorder buffers' gates fed from a second trunk along the south edge,
-would be the next steps if an RTL or floorplan change moved it; neither has been tried. All
-timing figures rest on the SRAMs' typical-only views and are estimates.
+Insertion meets the 350 ps limit by 5.1 ps at the latest register of r08, and the power-virus
+ECO will move clock buffers, so four changes aimed at 335 ps or less. The latest register belongs
+to bank 7's RMW gate branch. Its path at SS on the routed r08 database (late arrival at each
+output, from ``report_arrival`` on the extracted wires):
+
+.. code-block:: text
+
+   port buffer 23.6   clock mux 48.0   trunk root 73.5   west stage 116.2   middle stage 164.8
+   pair 1 gate tap 199.7   one pad 236.8   clock gate 261.6
+   tree below the gate 287.0, 325.6, 346.2, 369.1 ps at bank[7].u_bank.rmw_row_q[46]/CLK
+
+That branch is late only because the ECO left it one 24 ps pad, 9.6 ps above the target. The
+target of 333.0 ps is set by the latest branches without pads, all in the northeast: lane 3's
+reorder-buffer entry 1 (332.7 ps, three levels below its gate), the east register tap (328.2 ps,
+3,352 registers under three levels) and lane 3's entries 2 and 0 (324.7 and 323.2 ps, two
+levels). The gates of lane 3 take the clock at 257.2 ps (late) from their gate tap, after four
+trunk stages, and each entry's 128 registers spread over up to 80 by 57 um.
+
+Each trial below was judged at the clock tree stage on r08's placement, against r08 at the same
+stage (placement estimate, latest branch aim 389.7 ps, lane 3's gated branches 374.8 to
+385.1 ps), and the last one on the routed database:
+
+=====  ===========================================  ==============  ==========================================
+Run    Change                                       Latest aim      What it showed
+=====  ===========================================  ==============  ==========================================
+c03    each gate drives eight leaf buffers itself;  406.2 ps        lane 3's gated branches 392 to 406 ps: the
+       east register tap cut into four                              ICGx4 took 52 to 60 ps to drive eight
+                                                                    leaves spread over the entry's area
+c04    a root buffer beside each gate above the     443.9 ps        the wire from the middle stage to each
+       eight leaves; east gate taps on the middle                   east gate tap, about 150 um, took 95 ps
+       trunk stage
+c05    tree builder's clusters up to 80 um          402.7 ps        lane 3 entry 2 rose from 376.0 to 394.3 ps
+       (from 50)                                                    under larger clusters
+r09    east register tap cut into four at their     target 342.5,   the four taps at their groups' centres
+       groups' centres; the ECO takes a pad off at  latest 352.9    loaded the east stage, and lane 3's gated
+       half its delay (routed, ``make final``)      ps (routed)     branches came 9 to 10 ps later
+=====  ===========================================  ==============  ==========================================
+
+None of the four reached 335 ps, so r10 keeps r08's tree (``flow/cts.tcl`` and ``flow/eco.tcl``
+unchanged) and reads 344.4 ps at the latest register, 331.7 ps mean, at SS. What limits it is the
+northeast corner: lane 3's reorder-buffer entries lie farthest along the trunk, and their
+registers are spread so widely that the tree below each gate needs two or three levels. Keeping
+each entry's registers together at placement, or a trunk stage of their own nearer the
+northeast, are the untried steps. All timing figures rest on the SRAMs' typical-only views and
+are estimates.

@@ -32,7 +32,9 @@ shift    scan_clk, 2 ns          scan_clk, 2 ns               held at 1
 
 Both clocks exist in every mode. In func and shift the clock mux's select is held, so one of
 them reaches no register; only the flow, where test_mode is free, needs the clocks declared
-logically exclusive. rst_n keeps its one-period maximum delay in every mode.
+logically exclusive. Every port budget counts from the registers' mean arrival once the tree is
+built, the test controls' in the flow too (from run r10 on); from the bare clock edge their hold
+asked for the whole insertion delay on each path to a scan enable and to the scan outputs. rst_n keeps its one-period maximum delay in every mode.
 
 Sign-off then needs these entries beside the locked ones, which only add budgets for ports and
 clocks that the locked limits leave out:

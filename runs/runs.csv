@@ -17,3 +17,8 @@ r05,final,16,51223,67016,30.2,0.0,12.9,0,0,62134,55.21,,,routing.rst,port nets a
 r06,final,16,51223,65110,60.7,0.0,13.7,0,0,62134,55.03,1.30,1.77,signoff_final.rst,first build from an empty folder; tree nets named apart; ECO by a second timer's offsets took 5 pads off the west tap (sign-off port skew 60.2 ps)
 r07,final,16,51223,65623,58.3,0.0,13.7,0,0,62134,55.08,1.30,1.77,signoff_final.rst,cuts priced at the kit's resistance; ECO measures the branches itself in rounds; SIGNOFF PASS (run full4)
 r08,final,16,51223,62965,63.1,0.0,13.0,0,0,62134,54.75,1.35,1.91,signoff_final.rst,SLVT clock tree; ECO aims every branch at the latest branch less its pads; insertion 344.9 ps; SIGNOFF PASS (run full5)
+c03,cts,16,51223,60687,29.2,0.0,10.0,,,62134,,,,clock_tree.rst,every clock gate drives eight leaf buffers itself; east register tap cut in four; latest branch aim 406.2 ps against r08's 389.7 at the same stage
+c04,cts,16,51223,62881,17.9,0.0,10.0,,,62134,,,,clock_tree.rst,a root buffer beside each gate above eight leaves; east gate taps on the middle trunk stage; latest branch aim 443.9 ps
+c05,cts,16,51223,60488,28.9,0.0,10.0,,,62134,,,,clock_tree.rst,tree builder's clusters up to 80 um; latest branch aim 402.7 ps
+r09,final,16,51223,,93.1,0.0,13.1,,,62134,,,,clock_tree.rst,east register tap cut in four; the ECO takes a pad off at half its delay; target 342.5 ps and latest register 352.9 ps; not kept
+r10,final,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.80,base_closure.rst,test controls timed from the registers' mean arrival in the flow's mode; 3839 hold buffers; SIGNOFF PASS (run full6); base of the IR ECO

@@ -3,16 +3,16 @@ epf,bench_latency_cycles,7
 epf,bench_throughput,3.987
 epf,bench_virus_end_ns,4283.2
 epf,bench_virus_start_ns,727.2
-epf,cell_area_um2,10028.9
+epf,cell_area_um2,10042.1
 epf,core_area_um2,62133.9
 epf,die_area_um2,64351.7
 epf,excepted_endpoints,4
 epf,exceptions,6
-epf,hold_slack_ns,0.011687
+epf,hold_slack_ns,0.01021
 epf,max_delays_ns,0.889
 epf,period_ns,0.889
-epf,power_mw,98.7433
-epf,setup_slack_ns,0.07406
+epf,power_mw,98.8237
+epf,setup_slack_ns,0.093153
 epf,synth_cells,51211
 epf,timed_endpoints,64144
-epf,wire_length_um,786865
+epf,wire_length_um,787990

@@ -9,80 +9,91 @@ untagged bitmaps. It is a flat block on ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 
 about 51,000 synthesized standard cells (63,000 after layout) and 12 SRAM macros. The block is
 flat, so there is no hierarchy to time flat: sign-off times the whole layout in one piece.
 
-![Final layout of run r08: macros, signal and clock routing, supply straps and fill hidden](doc/images/layout.png)
+![Final layout of run r10: macros, signal and clock routing, supply straps and fill hidden](doc/images/layout.png)
 
-*Final layout of run r08 (`make final`, drawn by `scripts/layout_picture.tcl`). The eight VLAN
+*Final layout of run r10 (`make final`, drawn by `scripts/layout_picture.tcl`). The eight VLAN
 banks stand in two rows around the central channel, the split-horizon tables on the east edge,
 the lanes' logic and reorder buffers in the east region.*
 
-![Clock tree of run r08](doc/images/layout_clock.png)
+![Clock tree of run r10](doc/images/layout_clock.png)
 
-*The clock tree of r08 alone: the trunk from the southwest corner along the central channel, the
+*The clock tree of r10 alone: the trunk from the southwest corner along the central channel, the
 taps and the branches.*
 
-![Static drop map of run r08 at virus power, VDD left and VSS right](doc/images/ir_map.png)
+![Static drop map of run r10 at virus power, VDD left and VSS right](doc/images/ir_map.png)
 
 *Static drop of each rail at virus power at SS, from the sign-off run's own voltage files
 (`make signoff-figures`, `scripts/signoff_figures`); blue is 0 and red 15.1 mV (2.4%), 2 um a
-pixel, SRAMs black.*
+pixel, SRAMs black. `doc/images/ir_margin_map.png` shows the same drop at the margin point, 1.25
+times virus power, on a scale to 3%.*
 
 ## Status
 
-**Signed off: the sign-off command gives SIGNOFF PASS on run r08, and every own check passes.**
+**Signed off: the sign-off command gives SIGNOFF PASS on run r10, and every own check passes.**
 RTL freeze is declared; the outline is frozen at a core of 306.018 x 203.04 um and a die of
-310.338 x 207.36 um (see the specification, sections RTL freeze and Floorplan).
+310.338 x 207.36 um (see the specification, sections RTL freeze and Floorplan), and the locked
+limits hold it as a goal on the die area.
 
-The layout of run r08 (commit `59bb30c`, the flow from floorplan to GDS rebuilt on the frozen
-outline) was judged by the whole sign-off run `signoff run signoff/epf.toml` (run full5,
-`runs/signoff_final.rst`) and by the project's own checks (`make own-checks`). Sign-off passed
-28 checks; frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Nothing
-stands in `signoff/pending`. `make signoff` in a fresh clone of commit `23815a6` rebuilt the same
-final DEF, passed the whole sign-off again (29 checks, the record check among them) and every own
-check.
+Run r10 is the base layout, built by `make final` at commit `00ffc2d` and judged by the whole
+sign-off run `signoff run signoff/epf.toml --record` (run full6, `runs/base_closure.rst`) and by
+the project's own checks (`make own-checks`). Sign-off passed 29 checks, faults (seven of the
+project's own) and goals (the outline) among them; frozen, antenna, rebuilt, levels and record had
+nothing to judge. Nothing stands in `signoff/pending`. r10 is the start database of the
+power-virus IR ECO.
 
 Closed: the bench, coverage and mutants; sign-off's rtl and equiv checks of the synthesized and
 routed netlists against the RTL; gate-level simulation; structure and crossings; placement,
 macros, grid, routing, DRC and LVS as sign-off runs them; parasitics; timing in both modes at all
 three corners; clock-pin slew and port balance; electrical rules; the constraints' checks; power
-and IR drop; and the own checks: scan shift and capture, the four-state reset check, the floorplan
-check on the final layout, insertion delay, skew, the SLVT share, the SRAM power of review finding
-R9, the worst drop per rail and the latency.
+and IR drop; the project's faults; and the own checks: scan shift and capture, the four-state
+reset check, the floorplan check on the final layout, insertion delay, skew, the SLVT share, the
+hold buffers by class, the SRAM power of review finding R9, the worst drop per rail at virus power
+and at the margin point, and the latency.
+
+Open: the power-virus IR ECO with its own sign-off configuration, the hand-off views built from
+it and release 1.0. The views are built from r10 for now (`views/`).
 
 Known limits, none of them a failed check: all timing and power figures rest on the SRAMs'
 typical-only views; the kit's SRAMs have no layout, so DRC and LVS take them as their LEF pins;
-sign-off's DRC ran on 135 of the die's 672 windows, and 149,021 markers of 13 rules that stock
+sign-off's DRC ran on 135 of the die's 672 windows, and 149,286 markers of 13 rules that stock
 blocks break too were not judged; the kit has no LVS deck, so LVS traced metal and vias to the
-cells' pins; the insertion delay meets its limit by 5.1 ps; the two mutants that survive
-(reorder-buffer data flops whose inversion cancels) are explained in the design review.
+cells' pins; the insertion delay meets its limit by 5.6 ps, and four attempts at 335 ps failed
+(`runs/clock_tree.rst`); the lowered SRAM power pin is no sign-off fault, since sign-off's copies
+of the project lack the run files that the drop figures read (`make signoff-figures-bad` shows
+it); the two mutants that survive (reorder-buffer data flops whose inversion cancels) are
+explained in the design review.
 
 ## Targets and results
 
-Figures come from run r08 (commit `59bb30c`) and its whole sign-off run full5, unless the source
-says otherwise. Timing paths that touch the SRAMs are estimates, since their views are typical
-only. The block is flat, so there is no hierarchy to time flat: sign-off times the whole layout in
-one piece.
+Figures come from run r10 (built at commit `00ffc2d`) and its whole sign-off run full6, unless
+the source says otherwise. Timing paths that touch the SRAMs are estimates, since their views
+are typical only. The block is flat, so there is no hierarchy to time flat: sign-off times the
+whole layout in one piece.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
-| Sustained throughput, VLANs uniform | at least 3.5 copies a cycle | 3.987 | bench `+test=workload`, full5 | met |
-| Latency without contention | at most 8 cycles | 7 | bench `+test=latency`, full5 | met |
-| Cells | about 50,000, at most 100,000 | 51,211 synthesized at ROB_DEPTH 16 (sign-off's count); 58,149 placed; 62,965 after layout | sign-off size, full5; r08 | met |
-| Utilization | 53% at floorplan | 52.96% at floorplan, 54.75% final (fill aside) | r08, `make floorplan-final` | met |
-| Setup at placement, SS | within 5% of the period (-44 ps) | +23.1 ps (flow's timer, ideal clocks) | r08 placement | met |
+| Sustained throughput, VLANs uniform | at least 3.5 copies a cycle | 3.987 | bench `+test=workload`, full6 | met |
+| Latency without contention | at most 8 cycles | 7 | bench `+test=latency`, full6 | met |
+| Cells | about 50,000, at most 100,000 | 51,211 synthesized at ROB_DEPTH 16 (sign-off's count); 58,149 placed; 62,876 after layout | sign-off size, full6; r10 | met |
+| Die area | at most 64,352 um2 (frozen outline) | 64,351.7 um2 | sign-off goals, full6 | met |
+| Utilization | 53% at floorplan | 52.96% at floorplan, 54.77% final (fill aside) | r10, `make floorplan-final` | met |
+| Setup at placement, SS | within 5% of the period (-44 ps) | +23.1 ps (flow's timer, ideal clocks) | r10 placement | met |
 | Grid drop estimate at placement | at most 2.0% before freeze | VDD 1.27%, VSS 1.38% | p07, `make ir-estimate` | met |
-| Clock, setup at SS | 889 ps, no negative slack | +74.1 ps (func, SS) | sign-off slack, full5 | met |
-| Hold at every corner | no negative slack | +11.7 ps (FF); +40.8 ps at SS | sign-off slack, full5 | met |
-| Clock insertion delay | at most 350 ps at SS | 344.9 ps latest, 331.5 ps mean | `make clock-report-final`, r08 | met |
-| Clock skew | at most 80 ps | 23.9 ps at SS, 19.3 ps at TT, 22.6 ps at FF | `make clock-report-final`, r08 | met |
-| Port registers against the mean arrival | within 30 ps (sign-off: 44.45 ps) | 11.8 ps (own, any corner); 10.0, 9.4, 13.9 ps at SS, TT, FF (sign-off) | clock report r08; sign-off clocks, full5 | met |
-| Clock-pin slew at TT | at most 60 ps | 28.6 ps | clock report, r08 | met |
-| SLVT share | at most 25% of instances | 3.3% | clock report, r08 | met |
-| Static IR drop per rail at virus power, SS | at most 2.4% | VDD 1.35% (8.49 mV), VSS 1.91% (12.0 mV) | sign-off ir, full5; `make signoff-figures` | met |
-| Power at virus workload, SS | (recorded) | 98.74 mW, of which 63.2 mW SRAMs | sign-off power, full5 | recorded |
-| SRAM power (R9) | about 6 mW a 256x256, at least 1.5 mW a 256x32 | 6.29 to 6.32 mW each 256x256, 3.17 to 3.21 mW each 256x32 | `make signoff-figures`, full5 | met |
-| Scan | 16 chains, shift and capture checked | 16 chains of 911 to 913 flops, 43,860 bits checked | `make scan-sim-final`, r08 | met |
-| Routing | no overflow, no violation | no overflow; no router marker, open or short | r08; sign-off routing, full5 | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | full5 | met |
+| Clock, setup at SS | 889 ps, no negative slack | +93.2 ps (func, SS) | sign-off slack, full6 | met |
+| Hold at every corner | no negative slack | +10.2 ps (FF); +44.0 ps at SS | sign-off slack, full6 | met |
+| Hold buffers | only where a signed-off mode needs them | 3,839, none on the test controls (r08: 3,953) | `make hold-census`, r10 | met |
+| Clock insertion delay | at most 350 ps at SS | 344.4 ps latest, 331.7 ps mean | `make clock-report-final`, r10 | met |
+| Clock skew | at most 80 ps | 22.7 ps at SS, 18.7 ps at TT, 22.7 ps at FF | `make clock-report-final`, r10 | met |
+| Port registers against the mean arrival | within 30 ps (sign-off: 44.45 ps) | 11.9 ps (own, any corner); 7.9, 9.9, 14.9 ps at SS, TT, FF (sign-off) | clock report r10; sign-off clocks, full6 | met |
+| Clock-pin slew at TT | at most 60 ps | 28.6 ps | clock report, r10 | met |
+| SLVT share | at most 25% of instances | 3.8% | clock report, r10 | met |
+| Static IR drop per rail at virus power, SS | at most 2.4% | VDD 1.35% (8.50 mV), VSS 1.80% (11.3 mV) | sign-off ir, full6; `make signoff-figures` | met |
+| Static IR drop per rail at 1.25 times virus power | at most 3% | VDD 1.69% (10.6 mV), VSS 2.25% (14.2 mV) | `make signoff-figures`, full6 | met |
+| Power at virus workload, SS | (recorded) | 98.82 mW, of which 63.2 mW SRAMs | sign-off power, full6 | recorded |
+| SRAM power (R9) | about 6 mW a 256x256, at least 1.5 mW a 256x32 | 6.29 to 6.32 mW each 256x256, 3.17 to 3.21 mW each 256x32 | `make signoff-figures`, full6 | met |
+| Scan | 16 chains, shift and capture checked | 16 chains of 911 to 913 flops, 43,860 bits checked | `make scan-sim-final`, r10 | met |
+| Routing | no overflow, no violation | no overflow; no router marker, open or short | r10; sign-off routing, full6 | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | full6 | met |
 
 ## Using the repository
 
@@ -101,7 +112,9 @@ scan shift and four-state reset simulations.
 | `make floorplan`, `make place` | floorplan with grid and scan flops, placement with stitched chains |
 | `make cts`, `make route`, `make eco` | clock tree, routing, clock rebalancing and repair on the routed database |
 | `make final` | fill, `final.def`, `final.v`, `final.gds`, abstract, parasitics and the layout pictures |
-| `make views` | one Liberty model per corner, abstract, parasitics, GDS and netlist in `build/flow/views` |
+| `make views` | from the database `VIEW_SOURCE` (default the final one): abstract, Liberty model and parasitics per corner, constraints per mode, GDS and netlist, in `build/flow/views/NAME` |
+| `make views-commit` | copies the abstract and the three Liberty models into `views/` |
+| `make hold-census`, `make ir-hotspots` | the hold buffers by class; the drop's hot spots with the grid and load around each |
 | `make signoff` | the whole sign-off run in both modes at every corner, then the own checks (`make own-checks`) |
 | `make check-floorplan`, `make ir-estimate`, `make equivalence`, `make early` | checks on the placed design |
 | `make model` | the protocol models (outside CI) |
@@ -123,11 +136,12 @@ and KLayout. Synthesis, layout, simulation and equivalence run on the tools name
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the reference model, the arbitration cycle model, the SRAM simulation models, the protocol models |
 | `tb/` | the self-checking testbench |
-| `tests/` | the scan and reset benches and the cell models they use |
+| `tests/` | the scan and reset benches, the cell models they use and the project's faults for sign-off |
 | `constraints/` | the SDC for the flow and the func and shift modes |
 | `flow/` | the layout scripts, by stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the power sources and, while an item is open, the pending list |
 | `doc/` | specification, interface, design review, integration notes, protocol models, pictures |
+| `views/` | the committed abstract and Liberty models, generated by `make views-commit` |
 | `runs/` | the run table, the sign-off figures and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
