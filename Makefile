@@ -1,6 +1,8 @@
 # Kempten-EPF build
 
 BUILD := build/flow
+# Layout that the own checks judge
+LAYOUT := $(BUILD)/final
 LOGS := $(BUILD)/logs
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
@@ -9,6 +11,7 @@ SDC_FILE := constraints/epf.sdc
 export RTL_FILES SDC_FILE
 
 include flow/config.mk
+include flow/ir_eco.mk
 include tools/tools.mk
 -include mk/model.mk
 -include mk/verify.mk
@@ -18,7 +21,7 @@ export ROB_DEPTH
 # Test command: make ci
 .PHONY: ci function-ci tools-check all synth floorplan place cts route eco final signoff views early check-floorplan check-floorplan-bad \
         ir-estimate flow-ci clock-report own-checks scan-sim-final floorplan-final clock-report-final \
-        cells-final hold-census signoff-figures signoff-figures-bad ir-hotspots clean FORCE
+        cells-final hold-census signoff-figures signoff-figures-bad ir-hotspots ir-eco clean FORCE
 all: place
 
 # Content stamps
@@ -181,10 +184,11 @@ $(BUILD)/layout.png $(BUILD)/layout_clock.png &: $(call sums,$(BUILD)/final.def 
 
 # Hand-off views
 # The views come from the database VIEW_SOURCE and the netlist and GDS beside it, into a folder
-# named after it. Each corner's session extracts the layout and writes that corner's Liberty from
+# named after it; the hand-off database is the drop ECO's. Each corner's session extracts the
+# layout and writes that corner's Liberty from
 # the functional constraints without the input driving cells; the slow session writes the abstract
 # too. Each mode's constraints are written flat in a session of their own.
-VIEW_SOURCE ?= $(BUILD)/final.odb
+VIEW_SOURCE ?= $(BUILD)/ir_eco.odb
 VIEW_MODES := func shift
 view_layout = $(basename $(VIEW_SOURCE))
 HANDOFF = $(VIEWS)/$(notdir $(view_layout))
@@ -253,39 +257,44 @@ clock-report:
 
 # Later stages
 # Whole sign-off
-# The layout and its views are rebuilt from the committed files where their inputs changed. The
-# sign-off command then judges both modes (func, shift) at every corner, and the project's own
-# checks run on the same layout and on the files that the sign-off run leaves. The target fails
-# when the verdict is FAIL or any own check fails; each own check runs whatever the others gave.
+# The base layout is rebuilt from the committed files where their inputs changed, judged whole in
+# both modes at every corner and by the project's own checks. The drop ECO is then made on it from
+# that run's drop, the hand-off views are built from the ECO's database, and the ECO layout is
+# judged whole by its own configuration and by the own checks again. The target fails when a
+# verdict is FAIL or any own check fails; each own check runs whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
               signoff-figures-bad
 
-signoff: views
+signoff: final
 	@status=0; signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory ir-eco views || exit 1; \
+	  signoff run signoff/epf_ir.toml --out $(IR_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
+	  exit $$status
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
 	  echo "own-checks: $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
 
-scan-sim-final: $(BUILD)/final.v
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final.v
+scan-sim-final: $(LAYOUT).v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LAYOUT).v
 
-floorplan-final: $(BUILD)/final.def
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def
+floorplan-final: $(LAYOUT).def
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(LAYOUT).def
 
-clock-report-final: $(BUILD)/final.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(BUILD)/final.odb
+clock-report-final: $(LAYOUT).odb
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(LAYOUT).odb
 
-cells-final: $(BUILD)/final.v
-	python3 scripts/cell_stats $(BUILD)/final.v
+cells-final: $(LAYOUT).v
+	python3 scripts/cell_stats $(LAYOUT).v
 
 # Hold buffers of the final netlist by the class of path they delay
-hold-census: $(BUILD)/final.v
+hold-census: $(LAYOUT).v
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/hold_census $(BUILD)/final.v $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	python3 scripts/hold_census $(LAYOUT).v $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --csv $(BUILD)/reports/hold_census.csv > $(BUILD)/reports/hold_census.txt; \
 	  status=$$?; cat $(BUILD)/reports/hold_census.txt; exit $$status
 
@@ -310,7 +319,34 @@ signoff-figures-bad:
 # sign-off run's files and the final DEF that it judged
 ir-hotspots:
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/ir_hotspots $(BUILD)/final.def $(SIGNOFF_OUT) $(BUILD)/reports
+	python3 scripts/ir_hotspots $(LAYOUT).def $(SIGNOFF_OUT) $(BUILD)/reports
+
+# Drop ECO on the base layout
+# The base's sign-off run gives the drop per rail, the hot-spot analysis finds where it gathers
+# and why, and the ECO adds straps and vias there and moves the clock pad buffers that cluster in
+# them. The base's files stay as they are, so make rebuilds the base unchanged.
+IR_BASE_RUN ?= $(SIGNOFF_OUT)
+IR_SIGNOFF_OUT := build/signoff/epf_ir
+ir-eco: $(BUILD)/ir_eco.def $(BUILD)/ir_eco.gds
+
+$(BUILD)/ir_eco.odb $(BUILD)/ir_eco.def $(BUILD)/ir_eco.v &: \
+                  $(call sums,$(BUILD)/final.odb $(BUILD)/final.def $(IR_BASE_RUN)/ir/VDD.voltage.csv \
+                  $(IR_BASE_RUN)/ir/VSS.voltage.csv scripts/ir_hotspots flow/ir_eco.mk flow/corners.tcl flow/ir_eco.tcl)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	python3 scripts/ir_hotspots $(BUILD)/final.def $(IR_BASE_RUN) $(BUILD)/reports > $(LOGS)/ir_hotspots.log 2>&1 \
+	  || { tail -20 $(LOGS)/ir_hotspots.log; exit 1; }
+	@echo "ir_eco: log in $(LOGS)/ir_eco.log"
+	DESIGN_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$(BUILD)/ir_eco REPORT_DIR=$(BUILD)/reports \
+	  IR_VOLTAGE_DIR=$(IR_BASE_RUN)/ir IR_HOTSPOTS=$(BUILD)/reports/ir_hotspots.json \
+	  $(PNR_RUN) flow/ir_eco.tcl > $(LOGS)/ir_eco.log 2>&1 || { tail -30 $(LOGS)/ir_eco.log; exit 1; }
+	grep '^ir_eco: ' $(LOGS)/ir_eco.log | tee $(BUILD)/reports/ir_eco_summary.txt
+
+$(BUILD)/ir_eco.gds: $(call sums,$(BUILD)/ir_eco.def scripts/gds_merge.py)
+	@echo "ir_eco: merging the GDS, log in $(LOGS)/ir_eco_gds.log"
+	$(PYTHON_EXE) scripts/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/ir_eco.def $@ \
+	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(GDS_FILES)" > $(LOGS)/ir_eco_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/ir_eco_gds.log; exit 1; }
+	grep '^gds_merge: ' $(LOGS)/ir_eco_gds.log
 
 clean:
 	rm -rf $(BUILD)

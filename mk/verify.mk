@@ -116,14 +116,14 @@ xcheck-placed: $(BUILD)/placed.v
 	@echo "xcheck-placed: PASS on the placed netlist"
 
 # Reset the final netlist from X, with its repair and hold buffers
-xcheck-final: $(BUILD)/final.v
+xcheck-final: $(LAYOUT).v
 	@$(check_models)
 	@rm -rf $(VERIFY)/xcheck_final
 	@mkdir -p $(VERIFY)/xcheck_final
-	$(call gate_copy,$(BUILD)/final.v,$(VERIFY)/xcheck_final/final.v)
+	$(call gate_copy,$(LAYOUT).v,$(VERIFY)/xcheck_final/final.v)
 	@printf '%s\n' $(KIT_CELL_MODELS) $(SRAM_MODELS) $(VERIFY)/xcheck_final/final.v tests/xcheck/xcheck_tb.sv \
 	  > $(VERIFY)/xcheck_final/final.f
-	@echo "xcheck-final: simulating $(BUILD)/final.v, log in $(VERIFY)/xcheck_final/final.log"
+	@echo "xcheck-final: simulating $(LAYOUT).v, log in $(VERIFY)/xcheck_final/final.log"
 	@$(call bench,$(VERIFY)/xcheck_final/final.f,xcheck_tb,$(VERIFY)/xcheck_final/final.log,xcheck,$(SIM_GATE_OPTIONS),$(XCHECK_SEED)) \
 	  || { echo "xcheck-final: FAIL on the final netlist"; exit 1; }
 	@echo "xcheck-final: PASS on the final netlist"
