@@ -270,7 +270,7 @@ signoff: final
 	@status=0; signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory ir-eco views || exit 1; \
-	  signoff run signoff/epf_ir.toml --out $(IR_SIGNOFF_OUT) || status=$$?; \
+	  signoff run signoff/epf_ir.toml --release --out $(IR_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
@@ -327,7 +327,7 @@ ir-hotspots:
 # them. The base's files stay as they are, so make rebuilds the base unchanged.
 IR_BASE_RUN ?= $(SIGNOFF_OUT)
 IR_SIGNOFF_OUT := build/signoff/epf_ir
-ir-eco: $(BUILD)/ir_eco.def $(BUILD)/ir_eco.gds
+ir-eco: $(BUILD)/ir_eco.def $(BUILD)/ir_eco.gds $(BUILD)/ir_eco.png
 
 $(BUILD)/ir_eco.odb $(BUILD)/ir_eco.def $(BUILD)/ir_eco.v &: \
                   $(call sums,$(BUILD)/final.odb $(BUILD)/final.def $(IR_BASE_RUN)/ir/VDD.voltage.csv \
@@ -340,6 +340,13 @@ $(BUILD)/ir_eco.odb $(BUILD)/ir_eco.def $(BUILD)/ir_eco.v &: \
 	  IR_VOLTAGE_DIR=$(IR_BASE_RUN)/ir IR_HOTSPOTS=$(BUILD)/reports/ir_hotspots.json \
 	  $(PNR_RUN) flow/ir_eco.tcl > $(LOGS)/ir_eco.log 2>&1 || { tail -30 $(LOGS)/ir_eco.log; exit 1; }
 	grep '^ir_eco: ' $(LOGS)/ir_eco.log | tee $(BUILD)/reports/ir_eco_summary.txt
+
+$(BUILD)/ir_eco.png $(BUILD)/ir_eco_clock.png &: $(call sums,$(BUILD)/ir_eco.def scripts/layout_picture.tcl)
+	PICTURE_DEF=$(BUILD)/ir_eco.def PICTURE_PNG=$(BUILD)/ir_eco.png CLOCK_PICTURE_PNG=$(BUILD)/ir_eco_clock.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/ir_eco_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/ir_eco_picture.log; exit 1; }
+	@test -s $(BUILD)/ir_eco.png -a -s $(BUILD)/ir_eco_clock.png || { echo "ir_eco: no picture written"; exit 1; }
 
 $(BUILD)/ir_eco.gds: $(call sums,$(BUILD)/ir_eco.def scripts/gds_merge.py)
 	@echo "ir_eco: merging the GDS, log in $(LOGS)/ir_eco_gds.log"
