@@ -16,3 +16,20 @@ epf,setup_slack_ns,0.093153
 epf,synth_cells,51211
 epf,timed_endpoints,64144
 epf,wire_length_um,787990
+epf-ir,bench_latency_cycles,7
+epf-ir,bench_throughput,3.987
+epf-ir,bench_virus_end_ns,4283.2
+epf-ir,bench_virus_start_ns,727.2
+epf-ir,cell_area_um2,10042.1
+epf-ir,core_area_um2,62133.9
+epf-ir,die_area_um2,64351.7
+epf-ir,excepted_endpoints,4
+epf-ir,exceptions,6
+epf-ir,hold_slack_ns,0.01017
+epf-ir,max_delays_ns,0.889
+epf-ir,period_ns,0.889
+epf-ir,power_mw,98.8211
+epf-ir,setup_slack_ns,0.093153
+epf-ir,synth_cells,51211
+epf-ir,timed_endpoints,64144
+epf-ir,wire_length_um,787999
