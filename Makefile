@@ -324,8 +324,9 @@ ir-hotspots:
 # Drop ECO on the base layout
 # The base's sign-off run gives the drop per rail, the hot-spot analysis finds where it gathers
 # and why, and the ECO adds straps and vias there and moves the clock pad buffers that cluster in
-# them. The base's files stay as they are, so make rebuilds the base unchanged.
-IR_BASE_RUN ?= $(SIGNOFF_OUT)
+# them. The base's files stay as they are, so make rebuilds the base unchanged. The base's run is
+# named apart from SIGNOFF_OUT, which the own checks of the ECO layout point at the ECO's run.
+IR_BASE_RUN ?= build/signoff/epf
 IR_SIGNOFF_OUT := build/signoff/epf_ir
 ir-eco: $(BUILD)/ir_eco.def $(BUILD)/ir_eco.gds $(BUILD)/ir_eco.png
 
