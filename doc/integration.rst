@@ -10,10 +10,13 @@ and configure it. The ports and their behaviour are specified in ``doc/interface
 Hand-off views
 --------------
 
-Every view is built from the block's final database by ``make views``, into
-``build/flow/views/final``. The abstract and the three timing models are also committed in
+Every view is built by ``make views`` from the hand-off database, the drop ECO e01 on the base
+layout r10 (``build/flow/ir_eco.odb``), into ``build/flow/views/ir_eco``. The ECO added one
+supply strap and moved seven clock pad buffers, and left every other cell, net and pin of r10 as
+it was. The abstract and the three timing models are also committed in
 ``views/`` at the top of the repository, so you can place the block and time the chip without
-building the layout. The committed views were built from the final database of run r10.
+building the layout. The committed views were built from the ECO database of run e01 and are
+compared with a fresh build by the ECO's sign-off (run eco1: 4 of 4 equal).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +54,7 @@ derate and are estimates.
 
 Each corner's SPEF comes from an extraction of its own, but the kit has one set of extraction rules
 and the flow gives the vias fixed resistances (17.2 Ω on V1 to V3 down to 6.3 Ω on V8 and V9). The
-three files therefore describe the same wires. In run r10 they agree on all but 12 of the 65,332
+three files therefore describe the same wires. In run r10 they agreed on all but 12 of the 65,332
 nets, and on those the total resistance and capacitance differ by less than 0.1%. Only the cells'
 Liberty differs between corners. Note that the wire resistance at SS is not raised for its 100 °C.
 
@@ -94,8 +97,6 @@ Pins
 
 The die is 310.338 × 207.36 µm, with the core 2.16 µm inside it on each side. The outline is
 frozen (see the specification, Floorplan).
-The outline is not frozen. It is fixed at RTL freeze, which is not declared yet, and can change with
-the synthesized area until then.
 
 Lane pins are on M4 and the south pins on M5. The LEF gives each pin's layer and position, including
 the order of bits within a lane. Place the block so that its lanes line up with the lanes of its
@@ -113,7 +114,7 @@ Clock
 clk enters on the west edge within 5 µm of the southwest corner, where the pipe's clock spine ends.
 From that pin the block's insertion delay is at most 350 ps and its skew at most 80 ps at SS, to
 match the neighbouring stages, and its port registers are within 30 ps of their mean arrival. Run
-r10 reads 344.4 ps of insertion at the latest register (331.7 ps mean), 22.7 ps of skew and port
+e01 reads 344.4 ps of insertion at the latest register (331.7 ps mean), 22.7 ps of skew and port
 registers within 10.3 ps of the mean at SS (``runs/clock_tree.rst``).
 
 scan_clk enters beside clk. The block selects it with a clock mux inside the block when test_mode is
@@ -139,9 +140,10 @@ share is then tightened in its sign-off limits. Until that split is agreed, the 
 
 The IR report is made with the block's power-virus run (+test=virus), which keeps all lanes full,
 puts the copies of a cycle on different banks and toggles every read bus each cycle. Sign-off's
-analysis of run r10 at SS, fed at the pads, reads 1.35% on VDD and 1.80% on VSS at 98.8 mW, and
-1.69% and 2.25% at 1.25 times that power (``runs/base_closure.rst``, drop maps in
-``doc/images/ir_map.png`` and ``doc/images/ir_margin_map.png``).
+analysis of the ECO layout e01 at SS, fed at the pads, reads 1.35% on VDD and 1.36% on VSS at
+98.8 mW, and 1.69% and 1.70% at 1.25 times that power. This is the drop that the block takes of
+the rail. ``doc/ir_report.rst`` is the report for the chip's power analysis, with the workload,
+the power by group and by SRAM, the feed points and the margin-point map.
 
 
 Test
@@ -169,9 +171,9 @@ Test
      - scan_clk
 
 The block has 16 scan chains, from scan_in[k] to scan_out[k], which together hold all flip-flops
-of the block. As stitched in run p07 they hold 911 to 913 flip-flops each. The scan flip-flops have a
-QN output only, so each cell inverts, and a chain of odd length delivers its input inverted. In run
-p07 these are chains 0, 1, 3, 6, 9 and 12. Each chain ends in an AND gate with test_mode, so scan_out
+of the block. In the hand-off layout (e01, as in r10) they hold 911 to 913 flip-flops each. The scan
+flip-flops have a QN output only, so each cell inverts, and a chain of odd length delivers its input
+inverted. In e01 these are chains 0, 1, 3, 6, 9 and 12. Each chain ends in an AND gate with test_mode, so scan_out
 is 0 while test_mode is 0. Take the lengths and order of the chains from the final netlist.
 test_mode and scan_en are static in each mode. Apply a reset after each change of test_mode.
 

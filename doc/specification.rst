@@ -635,8 +635,11 @@ about 2.0 W/mm², where the reorder buffers hold half of the cells' load, and bo
 lie there, beside the split-horizon tables and east of the last column of bumps. That area is cleared
 with added straps and vias and by spreading clock buffers, with timing closed on the same database.
 The sign-off run of r10 gives 1.35% on VDD and 1.80% on VSS at 98.8 mW of virus power, with the
-worst VSS point at the top edge beside bank 1 (``runs/base_closure.rst``, ``runs/ir_hotspots.rst``). ``make signoff-figures``
-takes the worst drop per rail and the drop map from the run's own voltage files.
+worst VSS point at the top edge beside bank 1 (``runs/base_closure.rst``, ``runs/ir_hotspots.rst``).
+The drop ECO on r10 (``flow/ir_eco.tcl``, run e01) adds an M5 strap there and moves the clock pad
+buffers out of it, and its own sign-off reads 1.35% and 1.36% against its goal of 1.6%
+(``runs/ir_eco.rst``). ``make signoff-figures`` takes the worst drop per rail, at virus power and
+at 1.25 times it, and the drop maps from the run's own voltage files.
 
 
 Timing budgets

@@ -27,6 +27,8 @@ Record                      Subject
 ``base_closure.rst``        the base layout r10, its hold buffers by class and its whole
                             sign-off run full6
 ``ir_hotspots.rst``         the hot spots of the static drop on r08 and their causes
-``signoff.csv``             the main figures of sign-off run full6 (r10), written by
+``ir_eco.rst``              the drop ECO e01 on r10 and its whole sign-off run eco1
+``signoff.csv``             the main figures of sign-off runs full6 (r10, epf) and eco1 (e01,
+                            epf-ir), written by
                             ``signoff run --record``
 ==========================  ======================================================

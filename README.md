@@ -9,49 +9,59 @@ untagged bitmaps. It is a flat block on ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 
 about 51,000 synthesized standard cells (63,000 after layout) and 12 SRAM macros. The block is
 flat, so there is no hierarchy to time flat: sign-off times the whole layout in one piece.
 
-![Final layout of run r10: macros, signal and clock routing, supply straps and fill hidden](doc/images/layout.png)
+![Hand-off layout e01: macros, signal and clock routing, supply straps and fill hidden](doc/images/layout.png)
 
-*Final layout of run r10 (`make final`, drawn by `scripts/layout_picture.tcl`). The eight VLAN
+*Hand-off layout e01, the drop ECO on the base layout r10 (`make ir-eco`, drawn by
+`scripts/layout_picture.tcl`). The eight VLAN
 banks stand in two rows around the central channel, the split-horizon tables on the east edge,
 the lanes' logic and reorder buffers in the east region.*
 
-![Clock tree of run r10](doc/images/layout_clock.png)
+![Clock tree of e01](doc/images/layout_clock.png)
 
-*The clock tree of r10 alone: the trunk from the southwest corner along the central channel, the
+*The clock tree of e01 alone: the trunk from the southwest corner along the central channel, the
 taps and the branches.*
 
-![Static drop map of run r10 at virus power, VDD left and VSS right](doc/images/ir_map.png)
+![Static drop map of e01 at virus power, VDD left and VSS right](doc/images/ir_map.png)
 
 *Static drop of each rail at virus power at SS, from the sign-off run's own voltage files
 (`make signoff-figures`, `scripts/signoff_figures`); blue is 0 and red 15.1 mV (2.4%), 2 um a
 pixel, SRAMs black. `doc/images/ir_margin_map.png` shows the same drop at the margin point, 1.25
-times virus power, on a scale to 3%.*
+times virus power, on a scale to 3%, and `doc/images/ir_margin_map_r10.png` the base's before the
+ECO.*
 
 ## Status
 
-**Signed off: the sign-off command gives SIGNOFF PASS on run r10, and every own check passes.**
-RTL freeze is declared; the outline is frozen at a core of 306.018 x 203.04 um and a die of
-310.338 x 207.36 um (see the specification, sections RTL freeze and Floorplan), and the locked
-limits hold it as a goal on the die area.
+**Signed off: the sign-off command gives SIGNOFF PASS on the base layout r10 and on the hand-off
+layout e01, the drop ECO on r10, and every own check passes on both.** RTL freeze is declared; the
+outline is frozen at a core of 306.018 x 203.04 um and a die of 310.338 x 207.36 um (see the
+specification, sections RTL freeze and Floorplan), and the locked limits hold it as a goal on the
+die area.
 
 Run r10 is the base layout, built by `make final` at commit `00ffc2d` and judged by the whole
 sign-off run `signoff run signoff/epf.toml --record` (run full6, `runs/base_closure.rst`) and by
-the project's own checks (`make own-checks`). Sign-off passed 29 checks, faults (seven of the
-project's own) and goals (the outline) among them; frozen, antenna, rebuilt, levels and record had
-nothing to judge. Nothing stands in `signoff/pending`. r10 is the start database of the
-power-virus IR ECO.
+the own checks. Sign-off passed 29 checks, faults (seven of the project's own) and goals (the
+outline) among them. r10 is the start database of the drop ECO.
+
+Run e01 is the drop ECO on r10 (`make ir-eco`, `flow/ir_eco.tcl`, commit `9ee76a1`): one VSS M5
+strap with 31 vias and seven clock pad buffers moved, at the one hot spot over 90% of its goal. Its
+own configuration `signoff/epf_ir.toml` (run eco1, `runs/ir_eco.rst`) passed 30 checks, among them
+the goal of at most 1.6% drop per rail (1.36%), the frozen base (logic, ports, pins, pin order,
+outline, placement and clock tree but the pad buffers) and the committed views in `views/`, which
+are built from e01. `doc/ir_report.rst` is the IR report for the chip. Nothing stands in
+`signoff/pending`.
+
+Release 1.0 is not declared yet: it is a run of `make signoff` from a clean checkout that gives
+SIGNOFF PASS on both configurations, the ECO's with `--release`, and that run was still going
+when this state was recorded.
 
 Closed: the bench, coverage and mutants; sign-off's rtl and equiv checks of the synthesized and
 routed netlists against the RTL; gate-level simulation; structure and crossings; placement,
 macros, grid, routing, DRC and LVS as sign-off runs them; parasitics; timing in both modes at all
 three corners; clock-pin slew and port balance; electrical rules; the constraints' checks; power
-and IR drop; the project's faults; and the own checks: scan shift and capture, the four-state
-reset check, the floorplan check on the final layout, insertion delay, skew, the SLVT share, the
-hold buffers by class, the SRAM power of review finding R9, the worst drop per rail at virus power
-and at the margin point, and the latency.
-
-Open: the power-virus IR ECO with its own sign-off configuration, the hand-off views built from
-it and release 1.0. The views are built from r10 for now (`views/`).
+and IR drop with the ECO's goal; the project's faults; the frozen base and the rebuilt views; and
+the own checks on both layouts: scan shift and capture, the four-state reset check, the floorplan
+check, insertion delay, skew, the SLVT share, the hold buffers by class, the SRAM power of review
+finding R9, the worst drop per rail at virus power and at the margin point, and the latency.
 
 Known limits, none of them a failed check: all timing and power figures rest on the SRAMs'
 typical-only views; the kit's SRAMs have no layout, so DRC and LVS take them as their LEF pins;
@@ -65,8 +75,9 @@ explained in the design review.
 
 ## Targets and results
 
-Figures come from run r10 (built at commit `00ffc2d`) and its whole sign-off run full6, unless
-the source says otherwise. Timing paths that touch the SRAMs are estimates, since their views
+Figures come from the hand-off layout e01 (the drop ECO at commit `9ee76a1` on the base r10,
+built at commit `00ffc2d`) and its whole sign-off run eco1, unless the source says otherwise; the
+ECO leaves every figure but the drop as r10 and full6 read it. Timing paths that touch the SRAMs are estimates, since their views
 are typical only. The block is flat, so there is no hierarchy to time flat: sign-off times the
 whole layout in one piece.
 
@@ -87,13 +98,14 @@ whole layout in one piece.
 | Port registers against the mean arrival | within 30 ps (sign-off: 44.45 ps) | 11.9 ps (own, any corner); 7.9, 9.9, 14.9 ps at SS, TT, FF (sign-off) | clock report r10; sign-off clocks, full6 | met |
 | Clock-pin slew at TT | at most 60 ps | 28.6 ps | clock report, r10 | met |
 | SLVT share | at most 25% of instances | 3.8% | clock report, r10 | met |
-| Static IR drop per rail at virus power, SS | at most 2.4% | VDD 1.35% (8.50 mV), VSS 1.80% (11.3 mV) | sign-off ir, full6; `make signoff-figures` | met |
-| Static IR drop per rail at 1.25 times virus power | at most 3% | VDD 1.69% (10.6 mV), VSS 2.25% (14.2 mV) | `make signoff-figures`, full6 | met |
+| Static IR drop per rail at virus power, SS | at most 2.4% (ECO goal 1.6%) | VDD 1.35% (8.50 mV), VSS 1.36% (8.58 mV); r10: VSS 1.80% | sign-off ir and goals, eco1; full6 | met |
+| Static IR drop per rail at 1.25 times virus power | at most 3% | VDD 1.69% (10.6 mV), VSS 1.70% (10.7 mV); r10: VSS 2.25% | `make signoff-figures`, eco1; full6 | met |
 | Power at virus workload, SS | (recorded) | 98.82 mW, of which 63.2 mW SRAMs | sign-off power, full6 | recorded |
 | SRAM power (R9) | about 6 mW a 256x256, at least 1.5 mW a 256x32 | 6.29 to 6.32 mW each 256x256, 3.17 to 3.21 mW each 256x32 | `make signoff-figures`, full6 | met |
 | Scan | 16 chains, shift and capture checked | 16 chains of 911 to 913 flops, 43,860 bits checked | `make scan-sim-final`, r10 | met |
 | Routing | no overflow, no violation | no overflow; no router marker, open or short | r10; sign-off routing, full6 | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | full6 | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on r10 and on e01 | full6, eco1 | met |
+| Release | `make signoff` from a clean checkout, the ECO with `--release` | run in progress | | open |
 
 ## Using the repository
 
