@@ -28,6 +28,7 @@ Record                      Subject
                             sign-off run full6
 ``ir_hotspots.rst``         the hot spots of the static drop on r08 and their causes
 ``ir_eco.rst``              the drop ECO e01 on r10 and its whole sign-off run eco1
+``release_1.0.rst``         the run of make signoff from a clean clone that made release 1.0
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf) and eco1 (e01,
                             epf-ir), written by
                             ``signoff run --record``

@@ -50,9 +50,9 @@ outline, placement and clock tree but the pad buffers) and the committed views i
 are built from e01. `doc/ir_report.rst` is the IR report for the chip. Nothing stands in
 `signoff/pending`.
 
-Release 1.0 is not declared yet: it is a run of `make signoff` from a clean checkout that gives
-SIGNOFF PASS on both configurations, the ECO's with `--release`, and that run was still going
-when this state was recorded.
+**Release 1.0**: `make signoff` in a clean clone gave SIGNOFF PASS on both configurations, the
+ECO's with `--release` (nothing open), and every own check passed on both layouts; it rebuilt r10
+and e01 byte for byte (`runs/release_1.0.rst`, built files from commit `89787a7`).
 
 Closed: the bench, coverage and mutants; sign-off's rtl and equiv checks of the synthesized and
 routed netlists against the RTL; gate-level simulation; structure and crossings; placement,
@@ -105,7 +105,7 @@ whole layout in one piece.
 | Scan | 16 chains, shift and capture checked | 16 chains of 911 to 913 flops, 43,860 bits checked | `make scan-sim-final`, r10 | met |
 | Routing | no overflow, no violation | no overflow; no router marker, open or short | r10; sign-off routing, full6 | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS on r10 and on e01 | full6, eco1 | met |
-| Release | `make signoff` from a clean checkout, the ECO with `--release` | run in progress | | open |
+| Release | `make signoff` from a clean checkout, the ECO with `--release` | SIGNOFF PASS on both, own checks pass | `runs/release_1.0.rst` | met |
 
 ## Using the repository
 
