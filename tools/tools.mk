@@ -25,22 +25,26 @@ PNR_TOOL_FILES = tools/trunk_layers.tcl
 # below, since the checker refuses paths through links and inputs in its working folder. The
 # scan outputs come off both designs, and scan_en is held at 0.
 EQUIV_NETLIST ?= $(BUILD)/placed.v
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(BUILD)/synth.v
+EQUIV_STAGES ?= $(BUILD)/synth_stages
+EQUIV_DIR ?= $(BUILD)/eqcheck
 EQUIV_LIBS = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)')))
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 equiv_comma := ,
 
 .PHONY: equivalence
-equivalence: $(EQUIV_NETLIST) $(BUILD)/synth.v
+equivalence: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	@echo "eqcheck: proving $(EQUIV_NETLIST) against the RTL"
 	set -e; \
-	dir=$$(cd $(BUILD) && pwd -P)/eqcheck; \
+	mkdir -p $(EQUIV_DIR); dir=$$(cd $(EQUIV_DIR) && pwd -P); \
 	rm -rf $$dir; mkdir -p $$dir/in; \
 	gatesyn ref --top epf $(if $(ROB_DEPTH),-G ROB_DEPTH=$(ROB_DEPTH)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(RTL_FILES) > $$dir/ref.log 2>&1 \
+	  --remove-port scan_out --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(EQUIV_RTL) > $$dir/ref.log 2>&1 \
 	  || { tail -20 $$dir/ref.log; exit 1; }; \
 	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $$dir/in/net.v; \
-	cp -r $(BUILD)/synth_stages $$dir/in/stages; \
+	cp -r $(EQUIV_STAGES) $$dir/in/stages; \
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|; s|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL_S)|" \
 	  tools/eqcheck.yaml.in > $$dir/job.yaml; \
 	status=0; (cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
