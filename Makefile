@@ -184,11 +184,11 @@ $(BUILD)/layout.png $(BUILD)/layout_clock.png &: $(call sums,$(BUILD)/final.def 
 
 # Hand-off views
 # The views come from the database VIEW_SOURCE and the netlist and GDS beside it, into a folder
-# named after it; the hand-off database is the drop ECO's. Each corner's session extracts the
+# named after it; the hand-off database is the block mask ECO's. Each corner's session extracts the
 # layout and writes that corner's Liberty from
 # the functional constraints without the input driving cells; the slow session writes the abstract
 # too. Each mode's constraints are written flat in a session of their own.
-VIEW_SOURCE ?= $(BUILD)/ir_eco.odb
+VIEW_SOURCE ?= $(BUILD)/block_eco.odb
 VIEW_MODES := func shift
 view_layout = $(basename $(VIEW_SOURCE))
 HANDOFF = $(VIEWS)/$(notdir $(view_layout))
@@ -259,9 +259,10 @@ clock-report:
 # Whole sign-off
 # The base layout is rebuilt from the committed files where their inputs changed, judged whole in
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
-# that run's drop, the hand-off views are built from the ECO's database, and the ECO layout is
-# judged whole by its own configuration and by the own checks again. The target fails when a
-# verdict is FAIL or any own check fails; each own check runs whatever the others gave.
+# that run's drop and judged whole by its own configuration. The block mask ECO of revision 1.1 is
+# made on the drop ECO's layout, the hand-off views are built from it, and it is judged whole with
+# the release bars. The own checks run on each layout. The target fails when a verdict is FAIL or
+# any own check fails; each own check runs whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
               signoff-figures-bad
@@ -269,9 +270,13 @@ OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cel
 signoff: final
 	@status=0; signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory ir-eco views || exit 1; \
-	  signoff run signoff/epf_ir.toml --release --out $(IR_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory ir-eco || exit 1; \
+	  signoff run signoff/epf_ir.toml --out $(IR_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory block-rtl block-synth block-eco views || exit 1; \
+	  signoff run signoff/epf_block.toml --release --out $(BLOCK_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
+	    OWN_CHECKS="$(OWN_CHECKS) block-equivalence" || status=1; \
 	  exit $$status
 
 own-checks:
@@ -355,6 +360,9 @@ $(BUILD)/ir_eco.gds: $(call sums,$(BUILD)/ir_eco.def scripts/gds_merge.py)
 	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(GDS_FILES)" > $(LOGS)/ir_eco_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/ir_eco_gds.log; exit 1; }
 	grep '^gds_merge: ' $(LOGS)/ir_eco_gds.log
+
+# Revision 1.1
+include mk/block.mk
 
 clean:
 	rm -rf $(BUILD)
