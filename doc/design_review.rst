@@ -209,3 +209,70 @@ of that entry's gate. Between allocation and retire the gate opens exactly once 
 The two inversions cancel, so the head reads the bit as it was written, and no port shows a
 difference in any reachable sequence. The gate opens at other times only with scan_en at 1. The
 bench cannot reach these mutants, and they stand as survivors.
+
+
+Revision 1.1 review
+-------------------
+
+Revision 1.1, the block mask as a functional ECO on e01, was checked against the requirements and
+the released design by working concrete cases through it. Rows R18 to R21 are its findings. Each
+was fixed in the design without easing any requirement, and the last column names the check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The 32 mask flip-flops took their clock from the nearest leaf of the east register tap. Their
+       clock pins and wire add about 23 fF to that leaf, which slows a BUFx4 at SS from 45.8 ps to
+       about 70 ps and moves its registers from about 330 ps to about 355 ps, past the 350 ps
+       insertion limit. Port registers on that leaf leave the 30 ps band around the mean. A clock
+       gate below the leaf puts the flops one gate later, also near 355 ps, and no start cell may
+       be moved to recover the time.
+     - high
+     - A leaf buffer of their own, driven from the east tap's net one level above the leaves and
+       sized to arrive with that tap's other leaves. A clock gate, if one is used, hangs on an east
+       gate tap at the depth of the reorder-buffer gates.
+     - The project clock report on the extracted e02 database, with insertion at most 350 ps and
+       skew at most 80 ps at SS, port registers within 30 ps of the mean and clock-pin slew within
+       60 ps at TT. On e02 the mask flops' own leaf under the east tap gave insertion 345.1 ps latest
+       and 333.3 ps mean at SS (e01: 344.4 ps), skew 21.7 ps, port registers within 10.1 ps and
+       clock-pin slew 33.1 ps, worst at a mask flop (``make clock-report-final``).
+   * - R19
+     - Once the committed views are built from e02, their first line and the moved arcs differ
+       from the views that the e01 configuration builds. Its comparison of committed and rebuilt
+       views fails, its release run fails, and ``make signoff`` fails with it.
+     - medium
+     - e02 replaces e01 as the hand-off layout, and both ``[[rebuilt]]`` entries move from
+       ``signoff/epf_ir.toml`` to ``signoff/epf_block.toml``.
+     - ``make signoff`` from a clean checkout, with all three configurations passing. RESULT-R19
+   * - R20
+     - A planted block write that takes effect one edge late cannot be seen at the ports. In that
+       cycle lanes 1 to 3 retire nothing and lane 0's retire register holds the packet, whose answer
+       is not masked, so no word reads the mask. The fault survives, and the faults check fails
+       without testing the ordering rule.
+     - medium
+     - The planted write takes effect two edges late. A bench case holds out_ready[0] low across a
+       block write, so that a younger lane-0 lookup retires in the cycle right after the packet.
+     - The epf-block configuration's faults check, with the fault "block write two edges late",
+       and the block_stall case of +test=block_order. The planted fault failed +test=block_order, and
+       run alone the block_stall case caught it too (a copy younger than the write left unmasked).
+   * - R21
+     - While the egress queue manager holds out_ready[0] low, for instance because the failed
+       port's queue is full, lane 0 can neither accept nor retire the block write. Lanes 1 to 3
+       keep sending copies to the failed port for as long as it stays low, so the mask does not take
+       effect within a few cycles.
+     - medium
+     - The time to take effect is given with out_ready[0] high. The queue manager must keep taking
+       lane 0's words while a block write waits and drop the copies for the failed port itself
+       meanwhile.
+     - The block_time case of +test=block, which counts the edges from acceptance of a block write to the first
+       masked copy on each lane with out_ready high, and the interface and integration notes
+       (``doc/interface.rst``, ``doc/integration.rst``). The bench counted 10 edges on lane 0 and 8
+       on lanes 1 to 3, each within the bound it checks.

@@ -73,6 +73,12 @@ saved database, set ``VIEW_SOURCE`` (for example ``make views VIEW_SOURCE=build/
 The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, and the views go to
 ``build/flow/views/NAME``. On 4 threads ``make views`` takes about 80 s.
 
+.. note::
+
+   Revision 1.1 is the functional ECO e02 on e01. Once e02 is signed off, it replaces e01 as the
+   hand-off layout and the committed views are built from it. Until then, the views and figures in
+   this document are those of e01, which is release 1.0.
+
 
 Pins
 ----
@@ -199,13 +205,34 @@ these rules:
 - After power-up, write all four fields of each VLAN entry and each split-horizon group
   before lookups use them. The tables are not cleared by reset.
 - The isolation masks are all ones after each reset. Write the masks you restrict after it.
-- Send a split-horizon or isolation write that depends on a VLAN write after it on lane 0. The
-  later packet takes effect only after the VLAN write's answer, which waits for lanes 1 to 3, so
-  lookups on those lanes do not combine the old VLAN entry with the new split-horizon or isolation
-  value. You need not wait for the answer first.
+- Send a split-horizon, isolation or block write that depends on a VLAN write after it on lane 0.
+  The later packet takes effect only after the VLAN write's answer, which waits for lanes 1 to 3,
+  so lookups on those lanes do not combine the old VLAN entry with the new split-horizon, isolation
+  or block value. You need not wait for the answer first.
 - Lookups on lane 0 see a write from the first copy after its packet. Lookups on lanes 1 to 3 see it
   for certain once its answer has been transferred.
-- Do not send opcodes 6 and 7.
+- On the release 1.0 layouts (r10 and e01), do not send opcodes 6 and 7.
 - After a reset, rewrite each entry whose write you had sent but not seen answered.
 - Do not make out_ready of lanes 1 to 3 wait for words on output lane 0. A VLAN-write answer waits
   for those lanes to retire their earlier copies, and the lanes can otherwise deadlock.
+
+
+Blocking a failed port
+----------------------
+
+In revision 1.1 (layout e02) the egress queue manager stops all traffic to a port whose link has
+failed with one configuration packet. A block write (opcode 6) loads the block mask, and each set
+bit p removes port p from the egress and untagged bitmaps of every copy on every lane. A block read
+(opcode 7) answers with the mask. Answers are not masked. The mask is zero after each reset, so
+until the first block write the block filters as release 1.0 does.
+
+A block write takes effect only after lane 0 has accepted it and retired every older lane-0 copy.
+While out_ready[0] is held low, lane 0 can neither accept nor retire the write, and lanes 1 to 3 go
+on sending copies to the failed port. A block write behind a VLAN write also waits for that write's
+held answer. Follow these rules while a block write waits:
+
+- Keep out_ready[0] high and take lane 0's words, even while the failed port's queue is full.
+- Drop the copies for the failed port yourself until the mask has taken effect on every lane.
+  ``doc/interface.rst`` gives the time from the acceptance of a block write to the first masked
+  copy on each lane, with out_ready high.
+- After a reset, write the mask again if a port is still down.

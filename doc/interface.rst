@@ -7,6 +7,33 @@ which write and read the block's tables and are answered on output lane 0. Trans
 rising edge of clk. This document gives what you need to check the block from its ports.
 
 
+Revisions
+---------
+
+This document describes revision 1.1, which adds the block mask. The mask blocks chosen egress ports
+on every lane and is written and read with opcodes 6 and 7. Each layout carries one revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Layout
+     - Revision
+     - Opcodes 6 and 7
+   * - r10, the base layout
+     - release 1.0
+     - reserved
+   * - e01, the drop ECO on r10
+     - release 1.0
+     - reserved
+   * - e02, the functional ECO on e01
+     - 1.1
+     - block write and block read
+
+A block of revision 1.1 that has been reset and never written with opcode 6 behaves exactly as
+release 1.0, except for the answers to opcodes 6 and 7.
+
+
 Ports
 -----
 
@@ -182,17 +209,18 @@ For a copy with VLAN ID v, the bitmaps are
 ::
 
    egress   = membership[v] & forwarding[v] & split_horizon[sh_group]
-              & isolation[iso_group] & ~(1 << source_port)
+              & isolation[iso_group] & ~(1 << source_port) & ~block
    untagged = untagged[v] & egress
 
 Bit p of forwarding[v] is set when port p's spanning-tree state in entry v is 3 (forwarding). A set
-bit in a split-horizon or isolation entry permits that port.
+bit in a split-horizon or isolation entry permits that port, and a set bit in the block mask blocks
+it.
 
 
 Tables
 ------
 
-The block's configuration registers are three tables, which you reach only through configuration
+The block's configuration registers are four tables, which you reach only through configuration
 packets.
 
 .. list-table::
@@ -223,6 +251,14 @@ packets.
      - 32 bits
      - undefined until the first reset
      - all ones
+   * - Block mask
+     - none
+     - 1
+     - 32 bits
+     - undefined until the first reset
+     - zero
+
+Bit p of the block mask blocks egress port p for every copy on every lane.
 
 VLAN entry
 ~~~~~~~~~~
@@ -277,11 +313,11 @@ A descriptor on lane 0 with bit 63 set is a configuration packet.
      - ignored
    * - 55:44
      - index: VLAN ID in 55:44, split-horizon group in 51:44, isolation group in 47:44, with unused
-       upper index bits ignored
+       upper index bits ignored, and ignored as a whole by opcodes 6 and 7
    * - 43:32
      - ignored
    * - 31:0
-     - write data (opcodes 0, 2 and 4), ignored otherwise
+     - write data (opcodes 0, 2, 4 and 6), ignored otherwise
 
 Opcodes
 ~~~~~~~
@@ -319,17 +355,24 @@ Opcodes
      - isolation read
      - none
      - the group's mask
-   * - 6, 7
-     - reserved
+   * - 6
+     - block write
+     - the block mask takes the write data
+     - the data written
+   * - 7
+     - block read
      - none
-     - 0
+     - the block mask
+
+In release 1.0 opcodes 6 and 7 are reserved (see `Opcodes 6 and 7 in release 1.0`_).
 
 Answers
 ~~~~~~~
 
 Every packet is answered once on output lane 0, in its place in lane 0's order, and produces no
 lookup result. The answer word holds the packet as accepted in bits 63:0, the answer value in bits
-95:64 and zero in bits 127:96. Bit 63 of an answer is therefore 1.
+95:64 and zero in bits 127:96. Bit 63 of an answer is therefore 1. The block mask does not apply to
+answers.
 
 Packets are handled one at a time. After lane 0 accepts a packet, in_ready[0] stays low until every
 older lane-0 copy has completed its lookup and the packet's work allows the next copy in. A packet
@@ -351,7 +394,7 @@ later too.
    * - VLAN write or read (opcodes 0 and 1)
      - A + 6
      - A + 10
-   * - any other opcode
+   * - opcodes 2 to 7
      - A + 3
      - A + 7
 
@@ -399,12 +442,12 @@ entry are among them. A retired copy has left its reorder buffer for the lane's 
 can still wait for out_ready. The answer then keeps its place in lane 0's order, so younger lane-0
 copies wait behind it.
 
-Split-horizon and isolation writes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Split-horizon, isolation and block writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A split-horizon or isolation write takes effect in the cycle in which the packet retires at lane 0.
-On lane 0, copies accepted before the packet use the old value and copies accepted after it use the
-new value.
+A split-horizon, isolation or block write takes effect in the cycle in which the packet retires at
+lane 0. On lane 0, copies accepted before the packet use the old value and copies accepted after it
+use the new value.
 
 On lanes 1 to 3, a copy uses the value in force when it retires, and these lanes retire nothing in
 the packet's retire cycle. A copy accepted at or after the edge at which the packet's answer is
@@ -414,9 +457,39 @@ packet used the old value. For the copies between, the order is free.
 Together with the held VLAN-write answer, this gives the rule that verification checks across tables.
 Take a VLAN write W on lane 0 and a copy on lane 1, 2 or 3 that read its VLAN entry before W's row
 write, or was accepted at or before the edge at which lane 0 accepted W. That copy does not use a
-split-horizon or isolation value written by a packet that lane 0 accepted after W. The rule holds
-whether or not software waits for W's answer before it sends the later packet, because that packet
-retires behind W's held answer.
+split-horizon, isolation or block value written by a packet that lane 0 accepted after W. The rule
+holds whether or not software waits for W's answer before it sends the later packet, because that
+packet retires behind W's held answer. A block write behind W therefore takes effect only after
+W's answer is released.
+
+Time for a block write to take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block write takes effect only after lane 0 has accepted it and retired every older lane-0 copy,
+so its time is given with out_ready[0] high.
+
+With out_ready high on every lane and lane 0 idle before the block write, the first masked copy
+leaves lanes 1 to 3 eight edges after the edge that accepts the block write, and lane 0 ten edges
+after it. The packet retires at A + 5 and its answer leaves at A + 7, so a lane-0 copy accepted
+right behind the packet is the first that lane can mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane
+     - Edges from acceptance to the first masked copy
+     - Bound the bench checks
+   * - 0
+     - 10
+     - A + 10
+   * - 1, 2, 3
+     - 8
+     - A + 8
+
+While out_ready[0] is held low, lane 0 can neither accept nor retire a block write, and lanes 1 to 3
+go on sending copies to the blocked ports for as long as it stays low. ``doc/integration.rst`` gives
+what the egress queue manager must do meanwhile.
 
 The configuration flag on lanes 1 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,11 +497,11 @@ The configuration flag on lanes 1 to 3
 On lanes 1 to 3, bit 63 is metadata. A copy with bit 63 set is looked up like any other, and its
 output word carries bit 63 set with its bitmaps. It is not answered and changes no table.
 
-Reserved opcodes
-~~~~~~~~~~~~~~~~
+Opcodes 6 and 7 in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Opcodes 6 and 7 change nothing and are answered with value 0. They are handled one at a time and hold
-lane 0 like any other packet.
+On the layouts of release 1.0 (r10 and e01), opcodes 6 and 7 are reserved. They change nothing and
+are answered with value 0. They are handled one at a time and hold lane 0 like any other packet.
 
 out_ready held low
 ~~~~~~~~~~~~~~~~~~
@@ -441,7 +514,8 @@ in_ready[i] falls. The other lanes go on, with two exceptions.
   younger copies wait behind it, and in_ready[0] falls once lane 0 runs out of room. Lane 0 moves
   again when that lane's out_ready rises. The next stage must not make out_ready[3:1] wait for words
   on lane 0, or the lanes can deadlock.
-- out_ready[0] low holds answers like any other word of lane 0.
+- out_ready[0] low holds answers like any other word of lane 0, and keeps a block write from taking
+  effect (see `Time for a block write to take effect`_).
 
 
 Reset
@@ -453,8 +527,8 @@ clk periods, so that the synchronizer samples it.
 
 A reset drops all copies and configuration packets in flight, from the input registers through the
 replay queues, banks and reorder buffers to the output stages. It clears the reorder buffers' done
-flags and sets the isolation masks to all ones. It keeps the contents of the VLAN and split-horizon
-tables.
+flags, sets the isolation masks to all ones and clears the block mask. It keeps the contents of the
+VLAN and split-horizon tables.
 
 A reset takes effect a few edges after rst_n falls, so transfers go on until then. Count the rising
 edges of clk from a change of rst_n, the first edge after the change being edge 1. rst_n is
@@ -479,11 +553,11 @@ one edge later too.
 
 out_valid stays low until the first new copy reaches its output stage.
 
-A reset in mid-traffic therefore loses the copies in flight and the isolation masks, and keeps the
-VLAN and split-horizon tables. A configuration packet that is cut by a reset is not answered. A VLAN
-write leaves its entry wholly old or wholly new, and a split-horizon write changes all four copies or
-none. Entries whose writes were answered keep their values. A reset is also needed whenever test_mode
-changes.
+A reset in mid-traffic therefore loses the copies in flight, the isolation masks and the block mask,
+and keeps the VLAN and split-horizon tables. A configuration packet that is cut by a reset is not
+answered. A VLAN write leaves its entry wholly old or wholly new, and a split-horizon write changes
+all four copies or none. Entries whose writes were answered keep their values. A reset is also
+needed whenever test_mode changes.
 
 
 Power-up

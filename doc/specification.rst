@@ -4,8 +4,9 @@ Kempten-EPF specification
 Kempten-EPF is the egress port filter of one egress pipe of a 51.2 Tb/s switch, which holds sixteen
 of them. Four lanes each hand in one replicated copy a cycle as a 64-bit descriptor. For each copy
 the block reads the VLAN entry from one of eight banks, reads the split-horizon bitmap of the copy's
-group, applies the isolation mask of its group and removes the source port. The copy leaves on the
-output lane of the same number, in arrival order, with its egress and untagged bitmaps.
+group, applies the isolation mask of its group, removes the source port and removes the ports of the
+block mask. The copy leaves on the output lane of the same number, in arrival order, with its egress
+and untagged bitmaps.
 
 The block is flat, on ASAP7, and runs at 1.125 GHz (889 ps) at SS, 0.63 V and 100 °C. It holds about
 51,000 standard cells and 12 SRAM macros. You find the ports, formats, configuration packets and
@@ -17,6 +18,9 @@ that gave it. Runs s16 to s32 are the trial syntheses of ``runs/synth_depth.rst`
 and c01 to r10 the layout runs of ``runs/runs.csv``, and +test names a testbench run. A figure
 without a run is a target or a planning estimate.
 
+This document describes revision 1.1, which adds the block mask to release 1.0 (see `Revision
+1.1`_). The figures measured so far come from the layouts of release 1.0.
+
 RTL freeze
 ----------
 
@@ -26,13 +30,81 @@ change needs a reason from a report, a review finding or a failing test, and its
 that reason.
 
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the block mask, with which the egress queue manager stops all traffic to a port
+whose link has failed. Rewriting the 4,096 VLAN entries would take far longer. The mask is one
+32-bit register beside the isolation masks, written by opcode 6 and read by opcode 7.
+
+The frozen RTL in ``rtl/`` stays release 1.0. Revision 1.1 is the patch ``eco/block_mask.patch``,
+which make applies to a copy under ``build/block`` (``make block-rtl``) and synthesizes there
+(``make block-synth``). The patch touches the opcode list, the configuration unit (the register,
+its reset and opcode 6's answer value), the egress unit (the write at retire, the mask on the
+bitmaps and opcode 7's answer value), the top's wiring, which also holds lanes 1 to 3 at a block
+write's retire, and the reference model and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Layout
+     - Built as
+     - Revision
+   * - r10
+     - base layout
+     - release 1.0, opcodes 6 and 7 reserved
+   * - e01
+     - drop ECO on r10
+     - release 1.0, opcodes 6 and 7 reserved
+   * - e02
+     - functional ECO on e01
+     - 1.1
+
+The functional ECO keeps every cell of e01 where it is, with the ports, pins, pin order and outline.
+Its cells go into free rows. The netlist patch has 552 cells and the clock leaf one more, and
+repair and hold add about 200 buffers. The 32 mask
+flip-flops hang on a leaf buffer of their own, driven from the east register tap's net one level
+above the leaves. On an existing leaf their clock pins would push that leaf's registers past the
+350 ps insertion limit, and no start cell may be moved to win the time back. The flip-flops are
+stitched into the scan chains so that the chains stay within one flip-flop of each other. The mask
+adds one gate level on the retire path from the split-horizon SRAM to the output and skid
+registers, so the new gates are sized on the extracted timing at SS.
+
+e02 is judged by its own sign-off configuration (``signoff/epf_block.toml``, name epf-block), on
+the patched RTL and bench and the resynthesized netlist, with e01's DEF as the frozen start. Its
+faults check plants a block write that takes effect two edges late. A write one edge late cannot be
+seen at the ports, because in that cycle lanes 1 to 3 retire nothing and lane 0's retire register
+holds the packet, whose answer is not masked. The patched bench adds these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Run
+     - Purpose
+     - Figure or use
+   * - +test=block
+     - writes and reads of the mask, zero after reset (a reset in mid-traffic with the mask set and
+       a block read in the first cycle after it), the mask on egress and untagged bits on every
+       lane, then block writes with out_ready high on every lane (the block_time case)
+     - block_time_lane0 to block_time_lane3, edges from acceptance to the first masked copy
+   * - +test=block_order
+     - a block write in mid-traffic against lookups on every lane, 30 block writes against random
+       traffic and out_ready, a VLAN write followed by a dependent block write, then out_ready[0]
+       held low across a block write, so that a younger lane-0 lookup retires in the cycle right
+       after the packet (the block_stall case)
+     - catches a block write that takes effect late
+
+
 Function
 --------
 
 For each copy the block computes an egress bitmap from the VLAN entry's membership and spanning-tree
-states, the split-horizon entry of the copy's group, the isolation mask of its group and its source
-port, and an untagged bitmap from the entry's untagged field and the egress bitmap. The formula, the
-formats and the VLAN entry layout are given in ``doc/interface.rst``. The tables are held as follows.
+states, the split-horizon entry of the copy's group, the isolation mask of its group, its source
+port and the block mask, and an untagged bitmap from the entry's untagged field and the egress
+bitmap. The formula, the formats and the VLAN entry layout are given in ``doc/interface.rst``. The
+tables are held as follows.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +122,9 @@ formats and the VLAN entry layout are given in ``doc/interface.rst``. The tables
    * - Isolation
      - 16 groups of 32 bits
      - flip-flops in epf_config, reset to all ones
+   * - Block mask
+     - one entry of 32 bits
+     - flip-flops in epf_config, reset to zero
 
 Configuration packets arrive on lane 0 and are answered on output lane 0, one at a time. The banks
 have no write mask, so a VLAN write is a read-modify-write (RMW) of the 256-bit row. The read and the
@@ -58,10 +133,10 @@ through the bank's arbiter above all lookups. The arbiter withholds lookups at t
 grant the RMW's read and write, so no lookup meets the RMW in an SRAM cycle. A lookup granted at the
 edge between them reads the old row.
 
-Split-horizon and isolation writes take effect when the packet retires at lane 0. Lanes 1 to 3 retire
-nothing at that edge, for either table, since a split-horizon write uses the single port of all four
-tables there. Each copy of these lanes therefore retires wholly before or wholly after the
-write.
+Split-horizon, isolation and block writes take effect when the packet retires at lane 0. Lanes 1 to
+3 retire nothing at that edge, for any of these tables, since a split-horizon write uses the single
+port of all four tables there. Each copy of these lanes therefore retires wholly before or wholly
+after the write.
 
 The answer of a VLAN write is held until lanes 1 to 3 have retired the copies that their reorder
 buffers held when the row write was done. Each of these lanes has an answer-hold counter. At the
@@ -69,9 +144,9 @@ edge at which the SRAM samples the row write, it is loaded with the lane's regis
 count, less one if the lane retires at that edge. It then counts down at each retire of the lane
 until it reaches zero. The answer retires when the three counters are zero. A second VLAN write
 reloads the counters, which covers what the first still waits for, since each lane retires in order.
-A split-horizon or isolation write that lane 0 accepts after the VLAN write retires behind the held
-answer. No copy of lanes 1 to 3 that read the old VLAN entry therefore meets the newer split-horizon
-or isolation value, whether or not software waits for the answer.
+A split-horizon, isolation or block write that lane 0 accepts after the VLAN write retires behind
+the held answer. No copy of lanes 1 to 3 that read the old VLAN entry therefore meets the newer
+split-horizon, isolation or block value, whether or not software waits for the answer.
 
 
 Units
@@ -113,11 +188,12 @@ Units
    * - Egress
      - epf_egress
      - 4
-     - retire, epf_sh_ram, isolation, source suppression, output register and skid buffer
+     - retire, epf_sh_ram, isolation, source suppression, block mask, output register and skid
+       buffer
    * - Configuration
      - epf_config
      - 1
-     - decode, RMW sequence, isolation masks, answers, answer-hold counters
+     - decode, RMW sequence, isolation masks, block mask, answers, answer-hold counters
    * - Wrappers
      - epf_vlan_ram, epf_sh_ram, epf_clock_gate, epf_clock_mux, epf_sync
      -
@@ -166,7 +242,8 @@ Pipeline
        split-horizon SRAM samples the copy's group
    * - E6
      - Output
-     - split-horizon AND, isolation, source suppression, output register or skid buffer
+     - split-horizon AND, isolation, source suppression, block mask, output register or skid
+       buffer
    * - E7
      -
      - the egress queue manager samples out_data
@@ -224,9 +301,9 @@ which for a VLAN write is the row write.
      - the same
 
 The answer then retires from lane 0's reorder buffer like a lookup result. A write answers with the
-data written and opcodes 6 and 7 with 0. A split-horizon read reads lane 0's table at retire, and an
-isolation read takes the mask at E6. The resulting edges at the ports of an idle block are given in
-``doc/interface.rst``.
+data written. A split-horizon read reads lane 0's table at retire, and an isolation or block read
+takes the mask at E6. In release 1.0 opcodes 6 and 7 answer 0. The resulting edges at the ports of
+an idle block are given in ``doc/interface.rst``.
 
 
 Arbitration and throughput
@@ -769,7 +846,9 @@ The reference model (``model/epf_ref.sv``) is written from this specification. T
 testbench (``tb/epf_tb.sv``) is written from the specification by someone other than the RTL's author.
 It checks each output word against the reference model, the order on each lane, the handshakes and
 the reset edges given in ``doc/interface.rst``, and the rule across tables given there. Each figure is
-printed by one run only. All ten runs pass in sign-off's bench check (``make function-ci``).
+printed by one run only. All ten runs pass in sign-off's bench check (``make function-ci``). The
+revision 1.1 bench adds the runs +test=block and +test=block_order (see `Revision 1.1`_), and all
+twelve pass on the patched copy.
 
 .. list-table::
    :header-rows: 1
