@@ -22,6 +22,24 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Clear the wires of every net on the given cells
+# A net that lost a pin keeps its old wire otherwise, which the router leaves open at that pin.
+proc clear_wires {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
 # Time the hand-off layout
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_timing_state "start"
@@ -30,8 +48,10 @@ report_timing_state "start"
 global_route -start_incremental
 remove_fillers
 set start_insts {}
+set start_locations {}
 foreach inst [$block getInsts] {
   dict set start_insts $inst 1
+  dict set start_locations $inst [$inst getLocation]
 }
 
 # Apply the netlist patch
@@ -254,6 +274,7 @@ foreach inst [concat $new_insts $mask_flops] {
 }
 
 # Route the changed nets
+puts "block_eco: wires of [clear_wires [concat $new_insts $mask_flops]] changed nets cleared"
 global_route -end_incremental
 set drc_report [file join $::env(REPORT_DIR) block_eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
@@ -262,17 +283,49 @@ detailed_route -output_drc $drc_report -verbose 1
 # Start cells are held as they are, so only the new cells are sized and only new buffers go in.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_timing_state "routed"
+# The repair also shifts start cells it may not resize, so they stay LOCKED until it is done.
+set held {}
 foreach inst [dict keys $start_insts] {
   $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 global_route -start_incremental
 repair_design
 repair_timing -setup -copy_registers off
 repair_timing -hold -hold_margin 5
-legalize_new
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+set patch_insts {}
+foreach inst $new_insts {
+  dict set patch_insts $inst 1
+}
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts $inst] && ![dict exists $patch_insts $inst]} {
+    lappend repair_insts $inst
+  }
+}
+puts "block_eco: [llength $repair_insts] repair cells, wires of [clear_wires $repair_insts] nets cleared"
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1
+
+# Check that no start cell moved
+set moved 0
+dict for {inst location} $start_locations {
+  if {[$inst getLocation] ne $location} {
+    puts "block_eco: [$inst getName] moved from $location to [$inst getLocation]"
+    incr moved
+  }
+}
+if {$moved} {
+  error "block_eco: $moved start cells moved"
+}
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

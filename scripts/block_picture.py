@@ -31,7 +31,7 @@ def main():
             match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
             if match and name:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
-    added = set(line.strip() for line in open(added_path) if line.strip())
+    added = set(line.strip().replace("\\", "") for line in open(added_path) if line.strip())
     print(f"block_picture: {len(added)} added cells listed in {added_path}")
 
     # Read the placed cells
@@ -45,7 +45,10 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("epf")
     layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "macro", "cell", "added"], 1)}
-    top.shapes(layers["die"]).insert(db.DBox(*die))
+    x0, y0, x1, y1 = die
+    for edge in (db.DBox(x0, y0, x1, y0 + 0.4), db.DBox(x0, y1 - 0.4, x1, y1),
+                 db.DBox(x0, y0, x0 + 0.4, y1), db.DBox(x1 - 0.4, y0, x1, y1)):
+        top.shapes(layers["die"]).insert(edge)
     found = 0
     for entry in components.split(";"):
         match = pattern.search(entry)
@@ -74,16 +77,16 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    index = view.load_layout(layout, True) if hasattr(view, "load_layout") else view.show_layout(layout, True)
-    styles = {"die": (0x000000, 0x000000, 1), "macro": (0x8080a0, 0xc8c8dc, 0),
-              "cell": (0xb4b4b4, 0xdcdcdc, 0), "added": (0xd00000, 0xff0000, 0)}
-    for kind, (frame, fill, hollow) in styles.items():
+    index = view.show_layout(layout, True)
+    styles = {"die": (0x000000, 0x000000), "macro": (0x8080a0, 0xc8c8dc),
+              "cell": (0xb4b4b4, 0xdcdcdc), "added": (0xd00000, 0xff0000)}
+    for kind, (frame, fill) in styles.items():
         props = lay.LayerPropertiesNode()
         props.source = f"{layers[kind] + 1}/0@{index + 1}"
         props.source_layer_index = layers[kind]
         props.frame_color = frame
         props.fill_color = fill
-        props.dither_pattern = 1 if hollow else 0
+        props.dither_pattern = 0
         props.width = 3 if kind == "added" else 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
