@@ -109,8 +109,10 @@ early: $(BUILD)/placed.def
 flow-ci: place check-floorplan check-floorplan-bad ir-estimate equivalence early
 
 # Function checks of the sign-off command
-function-ci:
+# The revision 1.1 copy's bench runs too; its coverage and mutants run in make signoff.
+function-ci: block-rtl
 	signoff run signoff/epf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/epf_block.toml --only lock,design,bench --out build/signoff/function_block
 
 # Test command of the continuous integration
 ci: tools-check function-ci flow-ci verify-ci

@@ -98,11 +98,4 @@ figure = "ir_drop_pct"
 max = 1.6
 
 # Hand-off views
-# The committed abstract and timing models must equal the ones just built from this layout.
-[[rebuilt]]
-committed = "views/epf.lef"
-built = "build/flow/views/ir_eco/epf.lef"
-
-[[rebuilt]]
-committed = "views/epf_*.lib"
-built = "build/flow/views/ir_eco/epf_*.lib"
+# The block mask ECO replaced this layout for hand-off, so its configuration compares the views.
