@@ -16,6 +16,27 @@ epf,setup_slack_ns,0.093153
 epf,synth_cells,51211
 epf,timed_endpoints,64144
 epf,wire_length_um,787990
+epf-block,bench_block_time_lane0,10
+epf-block,bench_block_time_lane1,8
+epf-block,bench_block_time_lane2,8
+epf-block,bench_block_time_lane3,8
+epf-block,bench_latency_cycles,7
+epf-block,bench_throughput,3.987
+epf-block,bench_virus_end_ns,4283.2
+epf-block,bench_virus_start_ns,727.2
+epf-block,cell_area_um2,10116.8
+epf-block,core_area_um2,62133.9
+epf-block,die_area_um2,64351.7
+epf-block,excepted_endpoints,4
+epf-block,exceptions,6
+epf-block,hold_slack_ns,0.010242
+epf-block,max_delays_ns,0.889
+epf-block,period_ns,0.889
+epf-block,power_mw,99.3748
+epf-block,setup_slack_ns,0.039825
+epf-block,synth_cells,51041
+epf-block,timed_endpoints,64272
+epf-block,wire_length_um,806040
 epf-ir,bench_latency_cycles,7
 epf-ir,bench_throughput,3.987
 epf-ir,bench_virus_end_ns,4283.2
