@@ -29,7 +29,9 @@ Record                      Subject
 ``ir_hotspots.rst``         the hot spots of the static drop on r08 and their causes
 ``ir_eco.rst``              the drop ECO e01 on r10 and its whole sign-off run eco1
 ``release_1.0.rst``         the run of make signoff from a clean clone that made release 1.0
-``signoff.csv``             the main figures of sign-off runs full6 (r10, epf) and eco1 (e01,
-                            epf-ir), written by
+``block_eco.rst``           the block mask ECO e02 of revision 1.1 on e01 and its whole
+                            sign-off run blk1
+``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,
+                            epf-ir) and blk1 (e02, epf-block), written by
                             ``signoff run --record``
 ==========================  ======================================================

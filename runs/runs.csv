@@ -22,4 +22,5 @@ c04,cts,16,51223,62881,17.9,0.0,10.0,,,62134,,,,clock_tree.rst,a root buffer bes
 c05,cts,16,51223,60488,28.9,0.0,10.0,,,62134,,,,clock_tree.rst,tree builder's clusters up to 80 um; latest branch aim 402.7 ps
 r09,final,16,51223,,93.1,0.0,13.1,,,62134,,,,clock_tree.rst,east register tap cut in four; the ECO takes a pad off at half its delay; target 342.5 ps and latest register 352.9 ps; not kept
 r10,final,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.80,base_closure.rst,test controls timed from the registers' mean arrival in the flow's mode; 3839 hold buffers; SIGNOFF PASS (run full6); base of the IR ECO
-e01,ir_eco,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.36,ir_eco.rst,drop ECO on r10: one VSS M5 strap and 31 vias at the top edge beside bank 1 and seven clock pad buffers moved; SIGNOFF PASS (run eco1); hand-off layout
+e01,ir_eco,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.36,ir_eco.rst,drop ECO on r10: one VSS M5 strap and 31 vias at the top edge beside bank 1 and seven clock pad buffers moved; SIGNOFF PASS (run eco1); hand-off layout of release 1.0
+e02,block_eco,16,51041,63638,27.9,0.0,12.8,0,0,62134,54.89,1.55,1.36,block_eco.rst,revision 1.1 block mask as a functional ECO on e01: 552 patch cells and a clock leaf of their own for the 32 mask flops; 774 cells added; SIGNOFF PASS (run blk1); hand-off layout
