@@ -10,13 +10,28 @@ and configure it. The ports and their behaviour are specified in ``doc/interface
 Hand-off views
 --------------
 
-Every view is built by ``make views`` from the hand-off database, the drop ECO e01 on the base
-layout r10 (``build/flow/ir_eco.odb``), into ``build/flow/views/ir_eco``. The ECO added one
-supply strap and moved seven clock pad buffers, and left every other cell, net and pin of r10 as
-it was. The abstract and the three timing models are also committed in
+The hand-off layout of revision 1.1 is e02, the functional ECO that adds the block mask to the
+drop ECO e01 (release 1.0, itself an ECO on the base layout r10). Its whole sign-off run blk1
+passed (SIGNOFF PASS, 31 checks). e02 keeps e01's ports, pins, pin order, outline and placement,
+and its new cells stand in free rows:
+
+=================================  ==========================================================
+Figure                             e02 (blk1)
+=================================  ==========================================================
+Cells added                        774: 553 of the netlist patch with the 32 mask flip-flops
+                                   and their clock leaf buffer, 134 hold, 66 slew and 21 setup
+                                   buffers
+Cells moved, removed, resized      0, 0, 0
+Cells placed                       63,638
+Nets routed again                  1,405
+Router and DRC violations          0, 0
+=================================  ==========================================================
+
+Every view is built by ``make views`` from e02's database (``build/flow/block_eco.odb``) into
+``build/flow/views/block_eco``. The abstract and the three timing models are also committed in
 ``views/`` at the top of the repository, so you can place the block and time the chip without
-building the layout. The committed views were built from the ECO database of run e01 and are
-compared with a fresh build by the ECO's sign-off (run eco1: 4 of 4 equal).
+building the layout. The committed views were built from e02's database and are compared with a
+fresh build by its sign-off (run blk1: 4 of 4 equal).
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +86,7 @@ sign-off checks the committed views, the abstract must equal the one just built,
 included, and the Liberty figures must agree within 1% or 0.5 ps. To build the views from another
 saved database, set ``VIEW_SOURCE`` (for example ``make views VIEW_SOURCE=build/flow/NAME.odb``).
 The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, and the views go to
-``build/flow/views/NAME``. On 4 threads ``make views`` takes about 80 s.
-
-.. note::
-
-   Revision 1.1 is the functional ECO e02 on e01. Once e02 is signed off, it replaces e01 as the
-   hand-off layout and the committed views are built from it. Until then, the views and figures in
-   this document are those of e01, which is release 1.0.
+``build/flow/views/NAME``. ``make views`` took about four minutes for e02 on 8 threads, beside other runs.
 
 
 Pins
@@ -119,9 +128,20 @@ Clock
 
 clk enters on the west edge within 5 µm of the southwest corner, where the pipe's clock spine ends.
 From that pin the block's insertion delay is at most 350 ps and its skew at most 80 ps at SS, to
-match the neighbouring stages, and its port registers are within 30 ps of their mean arrival. Run
-e01 reads 344.4 ps of insertion at the latest register (331.7 ps mean), 22.7 ps of skew and port
-registers within 10.3 ps of the mean at SS (``runs/clock_tree.rst``).
+match the neighbouring stages, and its port registers are within 30 ps of their mean arrival. The
+clock report on the extracted e02 (``make clock-report-final``) reads:
+
+==================================  ========  ========  ========
+Figure                              SS        TT        FF
+==================================  ========  ========  ========
+Insertion at the latest register    345.1 ps
+Mean insertion                      333.3 ps
+Skew                                21.7 ps   19.6 ps   23.5 ps
+Port registers from the mean        10.1 ps   7.2 ps    13.1 ps
+==================================  ========  ========  ========
+
+The 32 mask flip-flops have a leaf buffer of their own, driven from the east register tap's net
+one level above the other leaves.
 
 scan_clk enters beside clk. The block selects it with a clock mux inside the block when test_mode is
 1, so the chip adds no clock mux for it. The block has no clock output.
@@ -146,10 +166,19 @@ share is then tightened in its sign-off limits. Until that split is agreed, the 
 
 The IR report is made with the block's power-virus run (+test=virus), which keeps all lanes full,
 puts the copies of a cycle on different banks and toggles every read bus each cycle. Sign-off's
-analysis of the ECO layout e01 at SS, fed at the pads, reads 1.35% on VDD and 1.36% on VSS at
-98.8 mW, and 1.69% and 1.70% at 1.25 times that power. This is the drop that the block takes of
-the rail. ``doc/ir_report.rst`` is the report for the chip's power analysis, with the workload,
-the power by group and by SRAM, the feed points and the margin-point map.
+analysis of e02 at SS (run blk1), fed at the pads, reads as follows at 99.37 mW. The figures at
+1.25 times that power come from ``make signoff-figures`` on blk1.
+
+======  ========================  ===========================
+Rail    At virus power            At 1.25 times virus power
+======  ========================  ===========================
+VDD     9.76 mV, 1.55%            12.20 mV, 1.94%
+VSS     8.58 mV, 1.36%            10.73 mV, 1.70%
+======  ========================  ===========================
+
+This is the drop that the block takes of the rail. ``doc/ir_report.rst`` is the report for the
+chip's power analysis, with the workload, the power by group and by SRAM, the feed points and the
+margin-point map.
 
 
 Test
@@ -177,10 +206,11 @@ Test
      - scan_clk
 
 The block has 16 scan chains, from scan_in[k] to scan_out[k], which together hold all flip-flops
-of the block. In the hand-off layout (e01, as in r10) they hold 911 to 913 flip-flops each. The scan
-flip-flops have a QN output only, so each cell inverts, and a chain of odd length delivers its input
-inverted. In e01 these are chains 0, 1, 3, 6, 9 and 12. Each chain ends in an AND gate with test_mode, so scan_out
-is 0 while test_mode is 0. Take the lengths and order of the chains from the final netlist.
+of the block. In the hand-off layout e02 they hold 913 to 915 flip-flops each, two of them mask
+flip-flops (911 to 913 in e01). The scan flip-flops have a QN output only, so each cell inverts,
+and a chain of odd length delivers its input inverted. In e02 these are chains 0, 1, 3, 6, 9 and
+12, as in e01. Each chain ends in an AND gate with test_mode, so scan_out is 0 while test_mode
+is 0. Take the lengths and order of the chains from the final netlist.
 test_mode and scan_en are static in each mode. Apply a reset after each change of test_mode.
 
 

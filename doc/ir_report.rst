@@ -2,9 +2,11 @@ Power-virus IR report
 =====================
 
 This report gives the static supply drop of the Kempten-EPF block under its power-virus load, as
-the chip's power analysis takes it. The figures come from the hand-off layout, the drop ECO e01
-on the base r10, judged by the whole sign-off run eco1 at SS (0.63 V, 100 °C). The per-rail limit
-is 3% at 1.25 times virus power, which the block's sign-off holds as 2.4% at virus power.
+the chip's power analysis takes it. The figures come from the hand-off layout of revision 1.1,
+the functional ECO e02 that adds the block mask to the drop ECO e01, judged by its whole sign-off
+run blk1 at SS (0.63 V, 100 °C). The per-rail limit is 3% at 1.25 times virus power, which the
+block's sign-off holds as 2.4% at virus power. The ECO itself has a goal of 1.6% per rail at
+virus power.
 
 Workload
 --------
@@ -17,17 +19,17 @@ activity comes from a simulation without cell delays, so glitch power is left ou
 Power
 -----
 
-========================  ===========
-Group                     Power (mW)
-========================  ===========
-SRAMs                     63.17
-Combinational cells       18.62
-Sequential cells          12.45
-Clock network             4.58
-Total                     98.82
-========================  ===========
+========================  ==============  ==============
+Group                     e02, blk1 (mW)  e01, eco1 (mW)
+========================  ==============  ==============
+SRAMs                     63.17           63.17
+Combinational cells       19.09           18.62
+Sequential cells          12.51           12.45
+Clock network             4.60            4.58
+Total                     99.37           98.82
+========================  ==============  ==============
 
-Of the total, 55.22 mW is internal power, 17.48 mW switching power and 2.12 mW leakage. Each
+Of e02's total, 55.43 mW is internal power, 17.82 mW switching power and 2.12 mW leakage. Each
 SRAM's power is its Liberty figure plus, for the 256x256 banks, the 3.0 mW that the locked limits
 add, so that each bank draws its specified 6 mW:
 
@@ -55,21 +57,26 @@ Drop
 ============  ============================  ============================  ====================
 Rail          At virus power                At 1.25 times virus power     Where
 ============  ============================  ============================  ====================
-VDD           8.50 mV, 1.35%                10.62 mV, 1.69%               (291.6, 115.3) um
+VDD           9.76 mV, 1.55%                12.20 mV, 1.94%               (291.9, 109.3) um
 VSS           8.58 mV, 1.36%                10.73 mV, 1.70%               (159.2, 204.7) um
 ============  ============================  ============================  ====================
 
-.. image:: images/ir_margin_map.png
+.. image:: images/ir_margin_map_e02.png
 
 The map shows both rails at 1.25 times virus power, VDD left and VSS right, 2 um a pixel, from
 blue at 0 to red at 18.9 mV (3%), with the macros black and the scale at the right ticked at 1%
 and 2%. A static solve is linear in current, so the drop at 1.25 times virus power is exactly the
-virus drop times 1.25, and the map is scaled from the run's own voltage files
-(``make signoff-figures``). VDD's worst point lies east of the split-horizon tables, 43.6 um from
-the nearest VDD bump, where the tables and the output stage draw about three times the block's
-mean current density. VSS's lies at the top edge beside the pair 1 channel, among a chain of
-clock pad buffers. Before the ECO the VSS rail read 2.25% at the margin point at the top edge
-beside bank 1 (``doc/images/ir_margin_map_r10.png``, ``runs/ir_eco.rst``).
+virus drop times 1.25, and the map is scaled from blk1's own voltage files
+(``make signoff-figures``). The map at virus power is ``images/ir_map_e02.png``, from blue at 0
+to red at 15.1 mV (2.4%). The maps of e01, the layout before the block mask, are
+``images/ir_margin_map.png`` and ``images/ir_map.png``.
+
+VDD's worst point is now the mask flops' new clock leaf buffer (``block_mask_clock_leaf``) east
+of the split-horizon tables. It reads 9.76 mV, against 8.50 mV (1.35%) at (291.6, 115.3) um in
+the same region in e01, and stays under the 1.6% goal by 0.05 points. It was not treated. VSS's
+worst point is where it was in e01, at the top edge beside the pair 1 channel among a chain of
+clock pad buffers. Before the drop ECO, in r10, the VSS rail read 2.25% at the margin point at
+the top edge beside bank 1 (``doc/images/ir_margin_map_r10.png``, ``runs/ir_eco.rst``).
 
 What the figures rest on
 ------------------------
