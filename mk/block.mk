@@ -80,7 +80,7 @@ $(BUILD)/block_eco.png $(BUILD)/block_eco_clock.png &: $(call sums,$(BUILD)/bloc
 .PHONY: block-equivalence
 block-equivalence: $(BUILD)/block_eco.v $(BLOCK)/synth.v
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/block_eco.v EQUIV_RTL="$(BLOCK_RTL_FILES)" \
-	  EQUIV_SYNTH=$(BLOCK)/synth.v EQUIV_STAGES=$(BLOCK)/synth_stages EQUIV_DIR=$(BLOCK)/eqcheck
+	  EQUIV_SYNTH=$(BLOCK)/synth.v EQUIV_STAGES=$(BLOCK)/synth_stages EQUIV_DIR=$(BLOCK)/equivalence
 
 # Picture of the ECO with its added cells in red
 $(BUILD)/block_eco_added.png: $(call sums,$(BUILD)/block_eco.def $(BUILD)/reports/block_eco_cells.txt scripts/block_picture.py)

@@ -14,7 +14,10 @@ whole by ``signoff run signoff/epf_block.toml --record`` (run blk1) and by
    PASS  frozen       5 of 5 items passed      placement: 0 changes
    PASS  faults       2 of 2 items passed      block_write_late caught by bench:run/test=block_order
    PASS  rebuilt      4 of 4 items passed
-   own-checks: PASS   (eqcheck: PASS, scan-sim: PASS, xcheck-final: PASS, clock_report: PASS)
+   own-checks: PASS
+
+The own checks include the proof of e02's netlist against the patched RTL, the scan shift and
+capture simulation, the four-state reset check and the clock report, and each passed.
 
 Estimate
 --------

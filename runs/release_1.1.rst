@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 is the run of ``make final`` and then ``make signoff`` in a clean clone of the
 repository at commit ``1374b04``, with an empty build folder: 2.1 and 91 minutes on 15 cores.
-The later commits change only records and documents, no file that a build reads.
+The later commits change records and documents, and the name of the equivalence check's working
+folder for e02, which no layout or view reads.
 
 .. code-block:: text
 
@@ -12,9 +13,10 @@ The later commits change only records and documents, no file that a build reads.
    SIGNOFF PASS epf-ir: 30 passed; not applicable: antenna, rebuilt, levels, faults
    own-checks: PASS
    SIGNOFF PASS epf-block: 32 passed; not applicable: antenna, levels     (--release)
-   own-checks: PASS     (with block-equivalence: eqcheck: PASS)
+   own-checks: PASS
 
-The clone rebuilt the base r10's final DEF, the drop ECO e01's DEF and the block mask ECO e02's
+e02's own checks include the proof of its netlist against the patched RTL, which passed. The
+clone rebuilt the base r10's final DEF, the drop ECO e01's DEF and the block mask ECO e02's
 DEF and netlist byte for byte as those of the runs recorded in ``runs/base_closure.rst``,
 ``runs/ir_eco.rst`` and ``runs/block_eco.rst``, and its views of e02 equal the committed ones.
 The record check of each configuration compared its figures with ``runs/signoff.csv`` and
