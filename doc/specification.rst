@@ -67,7 +67,9 @@ repair and hold add about 200 buffers. The 32 mask
 flip-flops hang on a leaf buffer of their own, driven from the east register tap's net one level
 above the leaves. On an existing leaf their clock pins would push that leaf's registers past the
 350 ps insertion limit, and no start cell may be moved to win the time back. The flip-flops are
-stitched into the scan chains so that the chains stay within one flip-flop of each other. The mask
+stitched into the scan chains, two into each, so that the chains keep e01's balance. The slices
+differ by one flip-flop, and the chain of the reset synchronizer also holds its second stage, so
+e01's chains hold 911 to 913 flip-flops and e02's 913 to 915. The mask
 adds one gate level on the retire path from the split-horizon SRAM to the output and skid
 registers, so the new gates are sized on the extracted timing at SS.
 

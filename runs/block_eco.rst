@@ -132,8 +132,8 @@ by up to 98 ps on the trial runs, is not among them.
 
 ``doc/images/layout_e02.png`` (``scripts/block_picture.py``, from e02's DEF and the ECO's list of
 added cells) shows the 774 cells in red: the word gates beside each lane's output registers at
-the east edge, the mask register and answer logic between them, and the scan links' repeaters
-and hold buffers in the channels, where the chains of the western slices run to the register.
+the east edge, the mask register and answer logic between them, and buffers in the channels
+between the banks.
 
 What failed or went unchecked
 -----------------------------
@@ -141,10 +141,15 @@ What failed or went unchecked
 - The VDD peak moved to the mask flops' clock leaf buffer east of the split-horizon tables, where
   e01's VDD peak already was, and rose from 8.50 to 9.76 mV (1.55%, 0.05 points under the ECO's
   goal). The leaf was not moved, since the goal holds and a move would change its arrival.
-- Two mask flops per chain keep the chains within one flop of each other, at the cost of scan
-  links from every chain to the register. The western chains' links cross most of the die and took
-  66 slew buffers and many of the 134 hold buffers. Rebalancing the chains' ends instead was not
-  tried.
+- Two mask flops per chain keep e01's balance (911 to 913 flops there, 913 to 915 here: the slices
+  differ by one flop, and the reset synchronizer's chain holds its second stage too), at the cost of scan
+  links from every chain to the register, which cross most of the die for the western chains.
+  59 of the 134 hold buffers sit on scan links. The 66 slew buffers sit mostly on the mask flops'
+  outputs, which reach the word gates of all four lanes (a count by net of e02's netlist).
+  Rebalancing the chains' ends instead was not tried.
+- The hold census (``make hold-census``) counts 60 more hold buffers than e01 on scan SI pins, 75
+  more on SRAM inputs and 6 more on register D pins (a buffer can serve more than one class). Why
+  the SRAM inputs took 75 was not traced.
 - The trial runs on r10 were judged only by the router's timer and the equivalence check, not by
   sign-off.
 - All timing and power figures rest on the SRAMs' typical-only views and are estimates.
