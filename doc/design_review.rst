@@ -251,7 +251,9 @@ covers it.
      - medium
      - e02 replaces e01 as the hand-off layout, and both ``[[rebuilt]]`` entries move from
        ``signoff/epf_ir.toml`` to ``signoff/epf_block.toml``.
-     - ``make signoff`` from a clean checkout, with all three configurations passing. RESULT-R19
+     - ``make signoff`` from a clean checkout, with all three configurations passing. In release 1.1 it gave SIGNOFF PASS on epf, epf-ir and,
+       with the release bars, epf-block, whose rebuilt check found the committed views equal to
+       e02's (``runs/release_1.1.rst``).
    * - R20
      - A planted block write that takes effect one edge late cannot be seen at the ports. In that
        cycle lanes 1 to 3 retire nothing and lane 0's retire register holds the packet, whose answer
