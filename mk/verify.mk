@@ -11,11 +11,21 @@ SCAN_NETLIST ?= $(BUILD)/placed.v
 SCAN_SEED ?= 1
 XCHECK_SEED ?= 1
 
+# RTL copy that predicts the capture of each scan flop
+# A netlist of revision 1.1 takes the patched copy it was synthesized from, which is $(BLOCK)/rtl for
+# the block mask ECO and $(G125_SRC)/rtl for the 1.25 GHz grade. Give SCAN_RTL for a copy elsewhere.
+scan_rtl_copy = $(if $(filter $(BUILD)/block_eco.v,$(1)),$(BLOCK)/rtl,$(if $(and $(G125),$(filter $(G125)/%,$(1))),$(G125_SRC)/rtl,rtl))
+SCAN_RTL ?= $(call scan_rtl_copy,$(SCAN_NETLIST))
+SCAN_RTL_FILES ?= $(patsubst rtl/%,$(SCAN_RTL)/%,$(RTL_FILES))
+
 # Flop of the chain that scan-sim-bad cuts out
 BROKEN_CHAIN ?= 5
 BROKEN_FLOP ?= 400
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad xcheck-placed xcheck-final verify-ci
+# Flop whose D pin scan-sim-capture-bad ties to the value it must not capture
+TIED_FLOP ?= u_config.iso_q[7]
+
+.PHONY: scan-sim scan-sim-bad scan-sim-capture-bad xcheck xcheck-bad xcheck-placed xcheck-final verify-ci
 
 # Copy a netlist onto the kit's cell models
 # The kit models its cells in RVT only, so the LVT and SLVT cells take the RVT model of the same
@@ -34,13 +44,24 @@ scan_bench = printf '%s\n' $(KIT_CELL_MODELS) $(SRAM_MODELS) $(2) tests/scan/sca
   $(call bench,$(1)/files.f,scan_tb,$(1)/sim.log,scan,$(SIM_GATE_OPTIONS) +vectors=$(1)/vectors.mem \
   +desc=$(1)/desc.mem +observed=$(1)/observed.txt,$(SCAN_SEED))
 
+# Predict the capture from the RTL in a folder that holds the chains: $(call scan_predict,DIR)
+scan_predict = ( for file in $(SCAN_RTL_FILES); do test -f $$file || { echo "$@: no RTL file $$file"; exit 1; }; done; \
+  python3 scripts/scan_chains state $(1) $(SCAN_SEED) || exit 1; \
+  printf '%s\n' $(SCAN_RTL_FILES) $(RTL_CELL_MODELS) $(SRAM_MODELS) $(1)/capture_state.sv tests/scan/capture_tb.sv \
+    > $(1)/capture.f; \
+  echo "$@: predicting the capture from the RTL in $(SCAN_RTL), log in $(1)/capture.log"; \
+  { $(call bench,$(1)/capture.f,capture_tb,$(1)/capture.log,capture,+desc=$(1)/desc.mem +state=$(1)/rtl_capture.txt,$(SCAN_SEED)); } \
+    || { grep -i 'error' $(1)/capture.log | grep -v '^ERROR' | head -5; \
+         echo "$@: the RTL bench failed; does $(SCAN_RTL) hold every register of the netlist?"; exit 1; }; \
+  python3 scripts/scan_chains vectors $(1) $(SCAN_SEED) )
+
 # Shift every chain of the placed netlist, capture once and unload
 scan-sim: $(SCAN_NETLIST)
 	@$(check_models)
 	@rm -rf $(VERIFY)/scan
 	@mkdir -p $(VERIFY)/scan
 	python3 scripts/scan_chains trace $(SCAN_NETLIST) $(VERIFY)/scan
-	python3 scripts/scan_chains vectors $(VERIFY)/scan $(SCAN_SEED)
+	@$(call scan_predict,$(VERIFY)/scan) || { echo "scan-sim: FAIL"; exit 1; }
 	$(call gate_copy,$(SCAN_NETLIST),$(VERIFY)/scan/netlist.v)
 	@echo "scan-sim: simulating, log in $(VERIFY)/scan/sim.log"
 	@$(call scan_bench,$(VERIFY)/scan,$(VERIFY)/scan/netlist.v) || { echo "scan-sim: FAIL"; exit 1; }
@@ -54,7 +75,7 @@ scan-sim-bad: $(SCAN_NETLIST)
 	@rm -rf $(VERIFY)/scan_bad
 	@mkdir -p $(VERIFY)/scan_bad/trace
 	python3 scripts/scan_chains trace $(SCAN_NETLIST) $(VERIFY)/scan_bad
-	python3 scripts/scan_chains vectors $(VERIFY)/scan_bad $(SCAN_SEED)
+	@$(call scan_predict,$(VERIFY)/scan_bad)
 	python3 scripts/scan_chains break $(SCAN_NETLIST) $(VERIFY)/scan_bad $(BROKEN_CHAIN) $(BROKEN_FLOP) \
 	  $(VERIFY)/scan_bad/broken.v
 	@if python3 scripts/scan_chains trace $(VERIFY)/scan_bad/broken.v $(VERIFY)/scan_bad/trace; then \
@@ -68,6 +89,25 @@ scan-sim-bad: $(SCAN_NETLIST)
 	  if [ $$status -eq 0 ] || ! grep -Eq 'FAIL chain +$(BROKEN_CHAIN):' $(VERIFY)/scan_bad/report.txt; then \
 	    echo "scan-sim-bad: the report does not find chain $(BROKEN_CHAIN) broken"; exit 1; fi
 	@echo "scan-sim-bad: the trace, the bench and the report failed on the broken chain, as they must"
+
+# Tie one flop's D pin in a copy of the netlist and expect the bench and the report to fail on its capture
+scan-sim-capture-bad: $(SCAN_NETLIST)
+	@$(check_models)
+	@rm -rf $(VERIFY)/scan_tied
+	@mkdir -p $(VERIFY)/scan_tied
+	python3 scripts/scan_chains trace $(SCAN_NETLIST) $(VERIFY)/scan_tied
+	@$(call scan_predict,$(VERIFY)/scan_tied)
+	python3 scripts/scan_chains tie $(SCAN_NETLIST) $(VERIFY)/scan_tied '$(TIED_FLOP)' $(VERIFY)/scan_tied/tied.v
+	$(call gate_copy,$(VERIFY)/scan_tied/tied.v,$(VERIFY)/scan_tied/netlist.v)
+	@echo "scan-sim-capture-bad: simulating the tied copy, log in $(VERIFY)/scan_tied/sim.log"
+	@if $(call scan_bench,$(VERIFY)/scan_tied,$(VERIFY)/scan_tied/netlist.v); then \
+	  echo "scan-sim-capture-bad: the bench passed the tied flop"; exit 1; fi
+	@status=0; python3 scripts/scan_chains report $(VERIFY)/scan_tied > $(VERIFY)/scan_tied/report.txt || status=$$?; \
+	  grep -v ' ok ' $(VERIFY)/scan_tied/report.txt; \
+	  register=$$(echo '$(TIED_FLOP)' | sed 's/\[[0-9]*\]$$//'); \
+	  if [ $$status -eq 0 ] || ! grep -Fq ": 1 flops of $$register captured other than predicted" $(VERIFY)/scan_tied/report.txt; then \
+	    echo "scan-sim-capture-bad: the report does not find the capture of $(TIED_FLOP) wrong"; exit 1; fi
+	@echo "scan-sim-capture-bad: the bench and the report failed on the tied flop $(TIED_FLOP), as they must"
 
 # Reset the RTL and the synthesized netlist from X and look for unknown outputs
 xcheck: $(BUILD)/synth.v
@@ -128,4 +168,4 @@ xcheck-final: $(LAYOUT).v
 	  || { echo "xcheck-final: FAIL on the final netlist"; exit 1; }
 	@echo "xcheck-final: PASS on the final netlist"
 
-verify-ci: scan-sim scan-sim-bad xcheck xcheck-bad xcheck-placed
+verify-ci: scan-sim scan-sim-bad scan-sim-capture-bad xcheck xcheck-bad xcheck-placed
