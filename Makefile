@@ -81,7 +81,7 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(call sums,$(BUILD
 # Checks on the placed design
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan $(FLOORPLAN_DEF)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))
 
 # Turn bank 5 from R180 to R0, the case of review finding R15, and expect the check to fail
 check-floorplan-bad: $(BUILD)/placed.def
@@ -95,6 +95,35 @@ check-floorplan-bad: $(BUILD)/placed.def
 	grep -q 'FAIL scan chains.*chain 3 forks or breaks' $(BUILD)/scan_gate_or.txt \
 	  || { echo "check-floorplan-bad: the check passed chain 3 through an OR gate"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on chain 3 leaving through an OR gate, as it must"
+
+# Comparison with a reference layout
+# With FLOORPLAN_REFERENCE set, check-floorplan also requires the die area, every macro's position,
+# orientation and status, and every pin's side and layer to equal the reference's. Compare final
+# DEFs only, because the clock tree stage raises six macros by 24 nm after the floorplan.
+FLOORPLAN_REFERENCE ?=
+FLOORPLAN_MOVED ?= $(BUILD)/floorplan_moved
+
+# Move bank 1 east by one site, then turn table 2 from R0 to MX, and expect the comparison to fail
+# on each, naming the macro
+.PHONY: check-floorplan-moved
+check-floorplan-moved: $(FLOORPLAN_DEF)
+	@test -n "$(FLOORPLAN_REFERENCE)" || { echo "check-floorplan-moved: FLOORPLAN_REFERENCE is not set"; exit 1; }
+	@mkdir -p $(FLOORPLAN_MOVED)
+	perl -pe 's/^( *- bank\\\[1\\\]\S* fakeram7_256x256 \+ \w+ \( )(-?\d+)/$$1 . ($$2 + 54)/e' \
+	  $(FLOORPLAN_DEF) > $(FLOORPLAN_MOVED)/bank_moved.def
+	cmp -s $(FLOORPLAN_DEF) $(FLOORPLAN_MOVED)/bank_moved.def && { echo "check-floorplan-moved: bank 1 was not moved"; exit 1; } || true
+	if python3 scripts/check_floorplan $(FLOORPLAN_MOVED)/bank_moved.def --reference $(FLOORPLAN_REFERENCE) \
+	  > $(FLOORPLAN_MOVED)/bank_moved.txt; then echo "check-floorplan-moved: the check passed a moved bank"; exit 1; fi
+	grep 'FAIL macros as in the reference.*: bank\[1\]\.u_bank\.u_vlan_ram\.u_macro stands at' $(FLOORPLAN_MOVED)/bank_moved.txt \
+	  || { echo "check-floorplan-moved: the check did not name the moved bank"; exit 1; }
+	@echo "check-floorplan-moved: the check failed on bank 1 moved by one site, as it must"
+	sed -E '/^ *- lane\\\[2\\\]\S* fakeram7_256x32 /s/\) N ;/) FS ;/' $(FLOORPLAN_DEF) > $(FLOORPLAN_MOVED)/table_turned.def
+	cmp -s $(FLOORPLAN_DEF) $(FLOORPLAN_MOVED)/table_turned.def && { echo "check-floorplan-moved: table 2 was not turned"; exit 1; } || true
+	if python3 scripts/check_floorplan $(FLOORPLAN_MOVED)/table_turned.def --reference $(FLOORPLAN_REFERENCE) \
+	  > $(FLOORPLAN_MOVED)/table_turned.txt; then echo "check-floorplan-moved: the check passed a turned table"; exit 1; fi
+	grep 'FAIL macros as in the reference.*: lane\[2\]\.u_egress\.u_sh_ram\.u_macro is MX' $(FLOORPLAN_MOVED)/table_turned.txt \
+	  || { echo "check-floorplan-moved: the check did not name the turned table"; exit 1; }
+	@echo "check-floorplan-moved: the check failed on table 2 turned to MX, as it must"
 
 ir-estimate: $(BUILD)/placed.odb
 	@mkdir -p $(BUILD)/reports
