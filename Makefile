@@ -281,9 +281,9 @@ views-commit: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 # Clock tree report on a stage
 CLOCK_REPORT_INPUT ?= $(BUILD)/cts.odb
 clock-report:
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(OWN_REPORTS) $(LOGS)
 	DESIGN_INPUT=$(CLOCK_REPORT_INPUT) $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
-	  status=$$?; grep '^clock_report: ' $(LOGS)/clock_report.log | tee $(BUILD)/reports/clock_report.txt; \
+	  status=$$?; grep '^clock_report: ' $(LOGS)/clock_report.log | tee $(OWN_REPORTS)/clock_report.txt; \
 	  if [ $$status -ne 0 ]; then echo "clock-report: FAIL (exit $$status)"; exit 1; fi
 
 # Later stages
@@ -292,9 +292,11 @@ clock-report:
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
 # that run's drop and judged whole by its own configuration. The block mask ECO of revision 1.1 is
 # made on the drop ECO's layout, the hand-off views are built from it, and it is judged whole with
-# the release bars. The own checks run on each layout. The target fails when a verdict is FAIL or
+# the release bars. The 1.25 GHz grade is then built from its RTL copy and judged whole with the
+# release bars too. The own checks run on each layout. The target fails when a verdict is FAIL or
 # any own check fails; each own check runs whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
+OWN_REPORTS = $(BUILD)/reports
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
               signoff-figures-bad
 
@@ -328,16 +330,21 @@ cells-final: $(LAYOUT).v
 	python3 scripts/cell_stats $(LAYOUT).v
 
 # Hold buffers of the final netlist by the class of path they delay
+# With HOLD_REFERENCE set, the census stands beside that netlist's and traces each class that grew.
+HOLD_REFERENCE ?=
 hold-census: $(LAYOUT).v
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(OWN_REPORTS)
 	python3 scripts/hold_census $(LAYOUT).v $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --csv $(BUILD)/reports/hold_census.csv > $(BUILD)/reports/hold_census.txt; \
-	  status=$$?; cat $(BUILD)/reports/hold_census.txt; exit $$status
+	  --csv $(OWN_REPORTS)/hold_census.csv $(if $(HOLD_REFERENCE),--reference $(HOLD_REFERENCE)) \
+	  > $(OWN_REPORTS)/hold_census.txt; \
+	  status=$$?; cat $(OWN_REPORTS)/hold_census.txt; exit $$status
 
 # Latency, SRAM power, the worst drop per rail and the drop map, from the sign-off run's files
+# FIGURES_POWER names the limits file and the 256x256's specified power at the signed-off clock.
+FIGURES_POWER ?=
 signoff-figures:
-	@mkdir -p $(BUILD)/reports
-	python3 scripts/signoff_figures $(SIGNOFF_OUT) $(BUILD)/reports
+	@mkdir -p $(OWN_REPORTS)
+	python3 scripts/signoff_figures $(SIGNOFF_OUT) $(OWN_REPORTS) $(FIGURES_POWER)
 
 # Lower one VDD pin to 0.60 V (4.8% of drop) in a copy of the run's files and expect a failure
 FIGURES_BAD := $(BUILD)/figures_bad
@@ -346,7 +353,7 @@ signoff-figures-bad:
 	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(abspath $(SIGNOFF_OUT))/power $(FIGURES_BAD)/run/
 	ln -s $(abspath $(SIGNOFF_OUT))/ir/VSS.voltage.csv $(FIGURES_BAD)/run/ir/
 	awk -F, 'NR == 2 { OFS = ","; $$6 = "0.600000" } { print }' $(SIGNOFF_OUT)/ir/VDD.voltage.csv > $(FIGURES_BAD)/run/ir/VDD.voltage.csv
-	@if python3 scripts/signoff_figures $(FIGURES_BAD)/run $(FIGURES_BAD) > $(FIGURES_BAD)/figures.txt; then \
+	@if python3 scripts/signoff_figures $(FIGURES_BAD)/run $(FIGURES_BAD) $(FIGURES_POWER) > $(FIGURES_BAD)/figures.txt; then \
 	  echo "signoff-figures-bad: the script passed a 4.8% drop"; exit 1; fi
 	@grep 'FAIL VDD' $(FIGURES_BAD)/figures.txt
 	@echo "signoff-figures-bad: the script failed on the lowered pin, as it must"
