@@ -107,11 +107,11 @@ Cells moved, removed, resized                                       0, 0, 0
 Nets rerouted (sign-off frozen)                                     1,405
 Setup slack, func SS / TT / FF             +93.2 ps / n.r. / n.r.   +39.8 / +218.5 / +276.4 ps
 Hold slack, FF / TT / SS                   +10.2 / +25.7 / +44.0    +10.2 / +25.7 / +44.0 ps
-Latest register at SS (own report)         344.4 ps                 345.1 ps
+Latest register at SS (own report)         344.4 ps                 345.0 ps
 Mean clock arrival at SS (sign-off)        334.9 ps                 336.6 ps
-Skew at SS (own report)                    22.7 ps                  21.7 ps
+Skew at SS (own report)                    22.7 ps                  21.5 ps
 Port registers from the mean, any corner   11.9 ps                  13.1 ps
-Clock-pin slew at TT (own report)          27.5 ps                  33.1 ps, at a mask flop
+Clock-pin slew at TT (own report)          27.5 ps                  32.8 ps, at a mask flop
 VDD drop at virus power                    8.50 mV, 1.35%           9.76 mV, 1.55%
 VSS drop at virus power                    8.58 mV, 1.36%           8.58 mV, 1.36%
 VDD, VSS drop at 1.25 times virus power    1.69%, 1.70%             1.94%, 1.70%
@@ -122,6 +122,12 @@ Router violations, DRC violations          0, 0                     0, 0
 =========================================  =======================  =======================
 
 n.r.: not recorded for e01 in this table's source (``runs/ir_eco.rst``).
+
+The own clock report's figures are those of e02 as blk1 and the release clone judged it. This
+record first quoted 345.1 ps latest, 21.7 ps skew and 33.1 ps slew, which the report gave on the
+layout of the ECO script before commit ``d4b700f`` (768 cells added, start cells not locked
+through the repair). The report repeats exactly on one layout: it gave 345.0, 21.5 and 32.8 ps on
+this build's and on the release clone's e02 (byte-identical databases) at 1, 4, 8 and 15 threads.
 
 The worst setup path through the new logic is lane 1's untagged bit 30, whose output register
 has a word copy of its own in inverted sense: ``lane[1].u_egress.retire_desc_q[18]`` through the

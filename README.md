@@ -63,10 +63,10 @@ and from the own checks on e02, unless the source says otherwise.
 | Die area | at most 64,352 um2 (frozen outline) | 64,351.7 um2, e01's outline, ports and placement kept | sign-off goals and frozen, blk1 | met |
 | Clock, setup at SS | 889 ps, no negative slack | +39.8 ps (func, SS); e01 +93.2 ps | sign-off slack, blk1 | met |
 | Hold at every corner | no negative slack | +10.2 ps (FF), +44.0 ps (SS) | sign-off slack, blk1 | met |
-| Clock insertion delay | at most 350 ps at SS | 345.1 ps latest, 333.3 ps mean | `make clock-report-final`, e02 | met |
-| Clock skew | at most 80 ps | 21.7 ps at SS, 19.6 ps at TT, 23.5 ps at FF | `make clock-report-final`, e02 | met |
+| Clock insertion delay | at most 350 ps at SS | 345.0 ps latest, 333.4 ps mean | `make clock-report-final`, e02 | met |
+| Clock skew | at most 80 ps | 21.5 ps at SS, 19.7 ps at TT, 23.7 ps at FF | `make clock-report-final`, e02 | met |
 | Port registers against the mean arrival | within 30 ps | 13.1 ps (own, any corner); 7.3, 11.3, 16.3 ps at SS, TT, FF (sign-off) | clock report, e02; sign-off clocks, blk1 | met |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps, at a mask flop | clock report, e02 | met |
+| Clock-pin slew at TT | at most 60 ps | 32.8 ps, at a mask flop | clock report, e02 | met |
 | SLVT share | at most 25% of instances | 3.8% | clock report, e02 | met |
 | Static IR drop per rail at virus power, SS | at most 2.4% (ECO goal 1.6%) | VDD 1.55% (9.76 mV), VSS 1.36% (8.58 mV) | sign-off ir and goals, blk1 | met |
 | Static IR drop per rail at 1.25 times virus power | at most 3% | VDD 1.94% (12.2 mV), VSS 1.70% (10.7 mV) | `make signoff-figures`, blk1 | met |
