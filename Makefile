@@ -138,13 +138,15 @@ early: $(BUILD)/placed.def
 flow-ci: place check-floorplan check-floorplan-bad ir-estimate equivalence early
 
 # Function checks of the sign-off command
-# The revision 1.1 copy's bench runs too; its coverage and mutants run in make signoff.
-function-ci: block-rtl
+# The revision 1.1 copy's bench runs too, and the 1.25 GHz grade's at 800 ps; their coverage and
+# mutants run in make signoff.
+function-ci: block-rtl g125-rtl
 	signoff run signoff/epf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/epf_block.toml --only lock,design,bench --out build/signoff/function_block
+	signoff run signoff/epf_g125.toml --only lock,design,bench --out build/signoff/function_g125
 
 # Test command of the continuous integration
-ci: tools-check function-ci flow-ci verify-ci
+ci: tools-check function-ci flow-ci verify-ci g125-ci
 
 # Clock tree and repair at both corners
 cts: $(BUILD)/cts.def
@@ -310,6 +312,9 @@ signoff: final
 	  signoff run signoff/epf_block.toml --release --out $(BLOCK_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
 	    OWN_CHECKS="$(OWN_CHECKS) block-equivalence" || status=1; \
+	  $(MAKE) --no-print-directory g125 g125-views || exit 1; \
+	  signoff run signoff/epf_g125.toml --release --out $(G125_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
 	  exit $$status
 
 own-checks:
@@ -401,6 +406,9 @@ $(BUILD)/ir_eco.gds: $(call sums,$(BUILD)/ir_eco.def scripts/gds_merge.py)
 
 # Revision 1.1
 include mk/block.mk
+
+# Speed grade 1.25 GHz
+include mk/g125.mk
 
 clean:
 	rm -rf $(BUILD)
