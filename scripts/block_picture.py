@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Picture of the block mask ECO
+"""Picture of a layout with a set of its cells in red
 
-Draws the die, the SRAMs and the standard cells of a DEF, with the cells that the ECO added in
-red, and writes a PNG.
+Draws the die, the SRAMs and the standard cells of a DEF, with the cells that a file lists one
+to a line in red (the cells that an ECO added, say), and writes a PNG.
 
-usage: block_picture.py DEF ADDED_CELLS PNG WIDTH LEF...
+usage: block_picture.py DEF LISTED_CELLS PNG WIDTH LEF...
 """
 
 import re
@@ -32,7 +32,7 @@ def main():
             if match and name:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
     added = set(line.strip().replace("\\", "") for line in open(added_path) if line.strip())
-    print(f"block_picture: {len(added)} added cells listed in {added_path}")
+    print(f"block_picture: {len(added)} cells listed in {added_path}")
 
     # Read the placed cells
     text = open(def_path).read()
@@ -70,7 +70,7 @@ def main():
             kind = "cell"
         top.shapes(layers[kind]).insert(db.DBox(x0, y0, x0 + w, y0 + h))
     if found != len(added):
-        sys.exit(f"block_picture: {found} of {len(added)} added cells found in {def_path}")
+        sys.exit(f"block_picture: {found} of {len(added)} listed cells found in {def_path}")
 
     # Draw the layers
     view = lay.LayoutView()
@@ -93,7 +93,7 @@ def main():
     view.zoom_box(db.DBox(*die).enlarged(2, 2))
     height = int(int(width) * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
     view.save_image(png_path, int(width), height)
-    print(f"block_picture: {found} added cells drawn, {png_path} written")
+    print(f"block_picture: {found} listed cells drawn in red, {png_path} written")
 
 
 if __name__ == "__main__":

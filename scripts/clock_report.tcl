@@ -127,6 +127,13 @@ foreach corner {slow typical fast} {
   set latest [tcl::mathfunc::max {*}$middles]
   set latest_late [tcl::mathfunc::max {*}$lates]
   set skew [expr {$latest - $earliest}]
+  set latest_pin ""
+  dict for {pin times} $found {
+    if {[lindex $times 0] == $latest} {
+      set latest_pin $pin
+      break
+    }
+  }
   set port_gap 0.0
   set port_worst ""
   foreach pin $port_pins {
@@ -138,6 +145,7 @@ foreach corner {slow typical fast} {
   }
   puts [format "clock_report: %-7s insertion mean %.1f ps, latest %.1f ps (late %.1f), earliest %.1f ps" \
     $corner $mean $latest $latest_late $earliest]
+  puts [format "clock_report: %-7s latest register %s" $corner $latest_pin]
   puts [format "clock_report: %-7s skew %.1f ps, port registers within %.1f ps of the mean (worst %s)" \
     $corner $skew $port_gap $port_worst]
   if {$corner eq "slow" && $latest > $insertion_limit} {
