@@ -18,7 +18,7 @@ G125_REFERENCE := $(BUILD)/block_eco.def
 .PHONY: g125 g125-rtl g125-synth g125-place g125-cts g125-route g125-views g125-views-commit \
         g125-equivalence g125-early g125-ci g125-signoff g125-own-checks
 
-g125: $(G125_FLOW)/final.def $(G125_FLOW)/final.gds $(G125_FLOW)/layout.png
+g125: $(G125_FLOW)/final.def $(G125_FLOW)/final.gds $(G125_FLOW)/layout.png $(G125_FLOW)/layout_vt.png
 
 # Copy the revision 1.1 RTL and apply the grade's patches
 g125-rtl: $(G125_SRC)/patched.stamp
@@ -78,10 +78,10 @@ $(G125_FLOW)/route.odb $(G125_FLOW)/route.def &: $(call sums,$(G125_FLOW)/cts.od
                   flow/corners.tcl flow/route.tcl)
 	$(call g125_stage,route,flow/route.tcl,$(G125_FLOW)/cts.odb,route)
 
-# ECO on the routed database
+# ECO on the routed database with the grade's tighter clock balance
 $(G125_FLOW)/eco.odb $(G125_FLOW)/eco.def &: $(call sums,$(G125_FLOW)/route.odb $(G125_SDC) $(G125_SETTINGS) \
-                  flow/corners.tcl flow/eco.tcl)
-	$(call g125_stage,eco,flow/eco.tcl,$(G125_FLOW)/route.odb,eco)
+                  flow/corners.tcl flow/g125/eco.tcl)
+	$(call g125_stage,eco,flow/g125/eco.tcl,$(G125_FLOW)/route.odb,eco)
 
 # Fill, final layout, netlist, GDS and picture
 $(G125_FLOW)/final.odb $(G125_FLOW)/final.def $(G125_FLOW)/final.v &: \
@@ -131,7 +131,7 @@ g125-equivalence: $(G125_FLOW)/final.v $(G125_FLOW)/synth.v
 G125_OWN_MAKE = $(MAKE) --no-print-directory LAYOUT=$(G125_FLOW)/final SIGNOFF_OUT=$(G125_SIGNOFF_OUT) \
   SDC_FILE=$(G125_SDC) LOGS=$(G125_LOGS) OWN_REPORTS=$(G125_REPORTS) FLOORPLAN_REFERENCE=$(G125_REFERENCE) \
   FLOORPLAN_MOVED=$(G125_FLOW)/floorplan_moved HOLD_REFERENCE=$(BUILD)/final.v FIGURES_BAD=$(G125_FLOW)/figures_bad \
-  FIGURES_POWER="signoff/epf_g125.limits.toml 6.67"
+  FIGURES_POWER="signoff/epf_g125.limits.toml 6.67" SCAN_RTL=$(G125_SRC)/rtl
 
 g125-own-checks: $(G125_FLOW)/final.def $(G125_FLOW)/final.v $(BUILD)/final.v $(BUILD)/block_eco.def
 	$(G125_OWN_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) check-floorplan-moved g125-equivalence" \
@@ -152,3 +152,11 @@ g125-signoff: g125 g125-views
 	@status=0; signoff run signoff/epf_g125.toml --release --out $(G125_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
 	  exit $$status
+
+# Picture of the grade with its LVT and SLVT cells in red
+$(G125_FLOW)/layout_vt.png: $(call sums,$(G125_FLOW)/final.def scripts/block_picture.py)
+	grep -oE '^ *- \S+ \S+_ASAP7_75t_(L|SL) ' $(G125_FLOW)/final.def \
+	  | awk '$$3 !~ /^(TAPCELL|FILLER)/ {print $$2}' > $(G125_REPORTS)/fast_vt_cells.txt
+	$(PYTHON_EXE) scripts/block_picture.py $(G125_FLOW)/final.def $(G125_REPORTS)/fast_vt_cells.txt $@ 900 \
+	  $(CELL_LEFS) $(MACRO_LEFS) > $(G125_LOGS)/layout_vt.log 2>&1 || { tail -20 $(G125_LOGS)/layout_vt.log; exit 1; }
+	grep '^block_picture: ' $(G125_LOGS)/layout_vt.log

@@ -16,7 +16,17 @@ G125_PATCHES :=
 G125_RAIL_REACH_UM := 3.0
 
 # Clock tree
-# Each chain of clock pad buffers is set out G125_PAD_GAP_UM apart.
+# A chain of clock pad buffers within G125_PAD_EDGE_UM of the core's top or bottom edge is set out
+# G125_PAD_GAP_UM apart.
 G125_PAD_GAP_UM := 1.5
+G125_PAD_EDGE_UM := 12
 
-G125_ENV = SDC_FILE=$(G125_SDC) IR_RAIL_REACH_UM=$(G125_RAIL_REACH_UM) IR_PAD_GAP_UM=$(G125_PAD_GAP_UM)
+# ECO on the routed database
+# A clock branch more than G125_CLOCK_LATE_PS late for the common target, or with a register later
+# than G125_CLOCK_LATEST_PS at SS, loses pads; the insertion limit is 350 ps.
+G125_CLOCK_LATE_PS := 6
+G125_CLOCK_LATEST_PS := 344
+
+G125_ENV = SDC_FILE=$(G125_SDC) IR_RAIL_REACH_UM=$(G125_RAIL_REACH_UM) IR_PAD_GAP_UM=$(G125_PAD_GAP_UM) \
+  IR_PAD_EDGE_UM=$(G125_PAD_EDGE_UM) CLOCK_LATE_PS=$(G125_CLOCK_LATE_PS) \
+  CLOCK_LATEST_PS=$(G125_CLOCK_LATEST_PS)

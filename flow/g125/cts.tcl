@@ -488,21 +488,34 @@ proc balance_branches {branches pad_cell tolerance rounds} {
 }
 balance_branches $branches $pad_cell $tolerance 10
 
-# Spread the pad chains
+# Spread the pad chains at the core edges
 # A branch's pads are all inserted at its input and the legalizer packs them into one clump of
-# rows, which switch every edge and made the worst VSS spot of the base layout. Each chain is
-# set out in arrival order, IR_PAD_GAP_UM apart along its row, toward the middle of the core.
+# rows. At the top and bottom edges of the core the rails are fed from one side only, and there
+# such a clump made the base layout's worst VSS spot. A chain whose branch input lies within
+# IR_PAD_EDGE_UM of either edge is set out in arrival order, IR_PAD_GAP_UM apart, away from the
+# edge toward the middle of the core.
 set pad_gap $::env(IR_PAD_GAP_UM)
-proc spread_pad_chains {branches gap} {
+set pad_edge $::env(IR_PAD_EDGE_UM)
+proc spread_pad_chains {branches gap edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set band [expr {round($edge * $dbu)}]
   set spread 0
   set chains 0
   dict for {name branch} $branches {
     set pin [lindex $branch 0]
     set input [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    set box [[$input getInst] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    if {$y0 - [$core yMin] <= $band} {
+      set step [expr {round($gap * $dbu)}]
+    } elseif {[$core yMax] - [$box yMax] <= $band} {
+      set step [expr {-round($gap * $dbu)}]
+    } else {
+      continue
+    }
     set pads {}
     set pad [driver_of [$input getNet]]
     while {$pad ne "NULL" && [string match clock_balance* [$pad getName]]} {
@@ -512,27 +525,22 @@ proc spread_pad_chains {branches gap} {
     if {[llength $pads] < 2} {
       continue
     }
-    set box [[$input getInst] getBBox]
-    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y0 [$box yMin]
-    set step [expr {round($gap * $dbu) * ($x0 < $middle_x ? 1 : -1)}]
     set index 0
     foreach pad $pads {
       incr index
-      set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $x0 + $index * $step))}]
-      $pad setLocation $x $y0
+      $pad setLocation $x0 [expr {$y0 + $index * $step}]
       incr spread
     }
     incr chains
   }
-  puts "cts: spread $spread pad buffers of $chains chains [format %.2f $gap] um apart"
+  puts "cts: spread $spread pad buffers of $chains chains at the core edges [format %.2f $gap] um apart"
 }
-spread_pad_chains $branches $pad_gap
+spread_pad_chains $branches $pad_gap $pad_edge
 detailed_placement
 
 # Balance again once the pads are legal
 balance_branches $branches $pad_cell $tolerance 2
-spread_pad_chains $branches $pad_gap
+spread_pad_chains $branches $pad_gap $pad_edge
 detailed_placement
 
 # Balance the registers on port paths

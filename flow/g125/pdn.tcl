@@ -424,8 +424,110 @@ namespace eval rail_ends {
     }
     puts "grid: $straps straps and $vias vias added at rail ends out of reach"
   }
+
+  # Close the core edges out of reach of M6
+  # The M6 straps of a net stand a pitch apart, so a net's outermost rail at the top or bottom of
+  # the core can lie farther than the reach from the net's nearest M6 strap, and the edge rows'
+  # current then runs along M5 to it; the base layout's worst VSS spot was such a row. That edge
+  # gets an M6 strap of the net over its outermost rail, as long as the net's nearest M6 strap,
+  # with the grid's own vias to every M5 and M7 strap of the net that it crosses.
+  proc add_edge_bands {} {
+    variable block
+    variable tech
+    set reach [dbu [setting IR_RAIL_REACH_UM 3.0]]
+    set core [$block getCoreArea]
+    lassign $::env(GRID_M6) width_um
+    set half [expr {[dbu $width_um] / 2}]
+    set added 0
+    set vias 0
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set shapes [read_net $net]
+      set rail_ys [lsort -integer -unique [lmap rail [dict get $shapes rails] {
+        expr {([lindex $rail 1] + [lindex $rail 3]) / 2}}]]
+      set bands [dict get $shapes bands]
+      if {![llength $rail_ys] || ![llength $bands]} {
+        error "grid: $net_name has no rails or no M6 straps"
+      }
+
+      # Take the via masters from the grid's own crossings
+      set masters {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} {
+            continue
+          }
+          set via [via_master $box]
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom ni {M5 M6}} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+          foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq ($bottom eq "M5" ? "M5" : "M7")
+                && [$wire xMin] < $x && [$wire xMax] > $x && [$wire yMin] < $y && [$wire yMax] > $y} {
+              dict set masters "$bottom [expr {[$wire xMax] - [$wire xMin]}]" $via
+            }
+          }
+        }
+      }
+
+      foreach edge {bottom top} {
+        set rail_y [expr {$edge eq "top" ? [lindex $rail_ys end] : [lindex $rail_ys 0]}]
+        set nearest ""
+        foreach band $bands {
+          lassign $band bx0 by0 bx1 by1
+          set distance [expr {abs(($by0 + $by1) / 2 - $rail_y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $bx0 $bx1]
+          }
+        }
+        lassign $nearest distance bx0 bx1
+        if {$distance <= $reach} {
+          continue
+        }
+        set cy [expr {$edge eq "top" ? min($rail_y, [$core yMax] - $half) : max($rail_y, [$core yMin] + $half)}]
+        set y0 [expr {$cy - $half}]
+        set y1 [expr {$cy + $half}]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer M6] $bx0 $y0 $bx1 $y1 STRIPE
+        set count 0
+        foreach other [$net getSWires] {
+          foreach wire [$other getWires] {
+            if {[$wire isVia] || [$wire getWireShapeType] ne "STRIPE"} {
+              continue
+            }
+            set layer [[$wire getTechLayer] getName]
+            if {$layer ni {M5 M7} || [$wire yMin] > $y0 || [$wire yMax] < $y1} {
+              continue
+            }
+            set cx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            if {$cx <= $bx0 || $cx >= $bx1} {
+              continue
+            }
+            set key "[expr {$layer eq "M5" ? "M5" : "M6"}] [expr {[$wire xMax] - [$wire xMin]}]"
+            if {![dict exists $masters $key]} {
+              error [format "grid: no via of the grid joins a %s strap %.3f um wide to M6 on %s" \
+                $layer [microns [lindex $key 1]] $net_name]
+            }
+            odb::dbSBox_create $swire [dict get $masters $key] $cx $cy STRIPE
+            incr count
+          }
+        }
+        if {$count == 0} {
+          error [format "grid: the %s M6 strap at the %s edge meets no strap of its net" $net_name $edge]
+        }
+        puts [format "grid: %s M6 strap at the %s edge at y %.3f um, %.1f um from the net's nearest, %d vias" \
+          $net_name $edge [microns $cy] [microns $distance] $count]
+        incr added
+        incr vias $count
+      }
+    }
+    puts "grid: $added M6 straps and $vias vias added at core edges out of reach"
+  }
 }
 rail_ends::add_straps
+rail_ends::add_edge_bands
 
 # Check the grid again
 foreach net {VDD VSS} {
