@@ -37,6 +37,27 @@ epf-block,setup_slack_ns,0.039825
 epf-block,synth_cells,51041
 epf-block,timed_endpoints,64272
 epf-block,wire_length_um,806040
+epf-g125,bench_block_time_lane0,10
+epf-g125,bench_block_time_lane1,8
+epf-g125,bench_block_time_lane2,8
+epf-g125,bench_block_time_lane3,8
+epf-g125,bench_latency_cycles,7
+epf-g125,bench_throughput,3.987
+epf-g125,bench_virus_end_ns,3854.4
+epf-g125,bench_virus_start_ns,654.4
+epf-g125,cell_area_um2,10089
+epf-g125,core_area_um2,62133.9
+epf-g125,die_area_um2,64351.7
+epf-g125,excepted_endpoints,4
+epf-g125,exceptions,6
+epf-g125,hold_slack_ns,0.007737
+epf-g125,max_delays_ns,0.8
+epf-g125,period_ns,0.8
+epf-g125,power_mw,111.362
+epf-g125,setup_slack_ns,0.052692
+epf-g125,synth_cells,50980
+epf-g125,timed_endpoints,64272
+epf-g125,wire_length_um,862744
 epf-ir,bench_latency_cycles,7
 epf-ir,bench_throughput,3.987
 epf-ir,bench_virus_end_ns,4283.2
