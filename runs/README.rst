@@ -31,7 +31,11 @@ Record                      Subject
 ``release_1.0.rst``         the run of make signoff from a clean clone that made release 1.0
 ``block_eco.rst``           the block mask ECO e02 of revision 1.1 on e01 and its whole
                             sign-off run blk1
+``release_1.1.rst``         the run of make signoff from a clean clone that made release 1.1
+``g125.rst``                the 1.25 GHz grade's runs g01 to g03, their clock, drop and hold
+                            census, and its whole sign-off run g03
+``release_1.2.rst``         the run of make signoff from a clean clone that made release 1.2
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,
-                            epf-ir) and blk1 (e02, epf-block), written by
-                            ``signoff run --record``
+                            epf-ir), blk1 (e02, epf-block) and g03 (the grade, epf-g125),
+                            written by ``signoff run --record``
 ==========================  ======================================================

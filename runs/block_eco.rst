@@ -156,6 +156,12 @@ What failed or went unchecked
 - The hold census (``make hold-census``) counts 60 more hold buffers than e01 on scan SI pins, 75
   more on SRAM inputs and 6 more on register D pins (a buffer can serve more than one class). Why
   the SRAM inputs took 75 was not traced.
+- The scan capture check of release 1.1 predicted the capture from a table of the release 1.0
+  registers, so it printed "capture of u_config.block_q not predicted (32 flops)" and left the
+  mask register's capture unchecked, and this record did not say so. The check now predicts every
+  flop's capture from the RTL copy that the netlist was built from: on e02 it checks 14,620 of
+  14,620 flops (43,956 scan_out bits against 43,924 before), and it fails on a copy with one
+  block_q flop's D pin tied off.
 - The trial runs on r10 were judged only by the router's timer and the equivalence check, not by
   sign-off.
 - All timing and power figures rest on the SRAMs' typical-only views and are estimates.

@@ -24,3 +24,6 @@ r09,final,16,51223,,93.1,0.0,13.1,,,62134,,,,clock_tree.rst,east register tap cu
 r10,final,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.80,base_closure.rst,test controls timed from the registers' mean arrival in the flow's mode; 3839 hold buffers; SIGNOFF PASS (run full6); base of the IR ECO
 e01,ir_eco,16,51223,62876,88.2,0.0,12.9,0,0,62134,54.77,1.35,1.36,ir_eco.rst,drop ECO on r10: one VSS M5 strap and 31 vias at the top edge beside bank 1 and seven clock pad buffers moved; SIGNOFF PASS (run eco1); hand-off layout of release 1.0
 e02,block_eco,16,51041,63638,27.9,0.0,12.8,0,0,62134,54.89,1.55,1.36,block_eco.rst,revision 1.1 block mask as a functional ECO on e01: 552 patch cells and a clock leaf of their own for the 32 mask flops; 774 cells added; SIGNOFF PASS (run blk1); hand-off layout
+g01,final,16,50980,64987,33.4,0.0,10.2,0,0,62134,55.02,1.34,1.49,g125.rst,1.25 GHz grade at 800 ps from the revision 1.1 RTL: rail-end M5 straps and every pad chain spread; latest register 349.4 ps; SIGNOFF all but record (run g01)
+g02,final,16,50980,62744,43.1,0.0,10.1,0,0,62134,,,,g125.rst,trial on g01: M6 straps at the core edges and only edge pad chains spread; latest register 353.7 ps fails the clock report; three variants of the rebalancing and tree also failed
+g03,final,16,50980,63273,47.3,0.0,10.1,0,0,62134,54.85,1.49,1.41,g125.rst,g02 with the grade's routed rebalancing (6 ps tolerance and a 344 ps bound on the latest register); latest register 342.3 ps; SIGNOFF PASS (run g03); the grade's hand-off layout

@@ -15,3 +15,7 @@ Generated files, committed as made and not edited:
   linear in current.
 - ``ir_margin_map_r10.png``: the same margin map from the sign-off run full6 of the base r10,
   before the ECO.
+- ``layout_g125.png``: ``make g125`` (``scripts/block_picture.py``) from the final DEF of the
+  1.25 GHz grade's run g03, made at commit ``6999c68``, with its LVT and SLVT cells in red.
+- ``ir_margin_map_g125.png``: ``make signoff-figures`` on the whole sign-off run g03 of the grade,
+  as above, with the SRAM power taken at 1.25 GHz.
