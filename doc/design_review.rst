@@ -241,9 +241,9 @@ covers it.
        gate tap at the depth of the reorder-buffer gates.
      - The project clock report on the extracted e02 database, with insertion at most 350 ps and
        skew at most 80 ps at SS, port registers within 30 ps of the mean and clock-pin slew within
-       60 ps at TT. On e02 the mask flops' own leaf under the east tap gave insertion 345.1 ps latest
-       and 333.3 ps mean at SS (e01: 344.4 ps), skew 21.7 ps, port registers within 10.1 ps and
-       clock-pin slew 33.1 ps, worst at a mask flop (``make clock-report-final``).
+       60 ps at TT. On e02 the mask flops' own leaf under the east tap gave insertion 345.0 ps latest
+       and 333.4 ps mean at SS (e01: 344.4 ps), skew 21.5 ps, port registers within 10.1 ps and
+       clock-pin slew 32.8 ps, worst at a mask flop (``make clock-report-final``).
    * - R19
      - Once the committed views are built from e02, their first line and the moved arcs differ
        from the views that the e01 configuration builds. Its comparison of committed and rebuilt
@@ -278,3 +278,83 @@ covers it.
        masked copy on each lane with out_ready high, and the interface and integration notes
        (``doc/interface.rst``, ``doc/integration.rst``). The bench counted 10 edges on lane 0 and 8
        on lanes 1 to 3, each within the bound it checks.
+
+
+Speed grade 1.25 GHz review
+---------------------------
+
+The design of the 1.25 GHz speed grade, a new layout of revision 1.1 at 800 ps in e02's slot, was
+checked against the requirements and the released design by working concrete cases through it.
+Rows R22 to R26 are its findings. Each was fixed without easing any requirement. The last column
+names the check that covers it, and gives a result only where that check has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - Port budgets scaled with the period come to 320 ps of input and 401 ps of output delay.
+       The neighbours keep their 355 ps and 445 ps at the boundary, so the replication engine's
+       355 ps and the block's 480 ps make an 835 ps path, and the block's 399 ps and the queue
+       manager's 445 ps make 844 ps, both against 800 ps. Each block would pass its own sign-off
+       and the paths between them would fail.
+     - high
+     - The grade's limits keep 355 ps of input and 445 ps of output delay at 800 ps. Inside the
+       block that leaves 800 - 355 - 27 = 418 ps after an input and 800 - 445 - 27 = 328 ps before
+       an output, less setup and OCV. r10's worst path, lane 3's out_ready into its output valid
+       flip-flop at +93.2 ps (full6), comes to about +4 ps with the same cells.
+     - Sign-off timing of epf-g125 with the locked port budgets, func at SS. On g03 (run g03) the
+       worst path is that one, lane 3's out_ready into its skid counter, at +52.7 ps.
+   * - R23
+     - The locked bench checks the ports to the cycle (latency exactly seven, the answer and grant
+       times of configuration packets), so a pipeline stage added for the grade fails the latency
+       and ordering runs. A configuration that judged the revision 1.1 RTL would also compare a
+       netlist built from a grade patch with the unpatched RTL.
+     - medium
+     - An RTL change for the grade keeps every port's cycle behaviour and touches only ``rtl/``.
+       It is a patch of its own, applied after ``eco/block_mask.patch``, with a reason from a
+       placed timing report at 800 ps, and the grade's design file names the patched copy. A
+       pipeline stage is outside the grade, and is listed as pending with its report if one
+       proves necessary.
+     - The locked bench's twelve runs at 800 ps, and sign-off rtl and equiv on epf-g125. Run g03
+       passed all twelve runs with clk at 0.8 ns and latency 7, and rtl and equiv. The grade met
+       800 ps without an RTL change, so it has no grade patch.
+   * - R24
+     - Every stage of the base flow is keyed to the hashes of ``constraints/epf.sdc``,
+       ``flow/config.mk`` and ``flow/pdn.tcl``. Setting the period there, or adding e01's strap to
+       ``flow/pdn.tcl``, rebuilds r10 differently. e01's ECO then finds no hot window at the top
+       edge, e02 changes, and the record and rebuilt checks fail.
+     - medium
+     - The grade has constraints, flow settings, a grid script and a clock script of its own
+       (``constraints/epf_g125.sdc``, ``flow/g125/``) and builds in ``build/g125``. The released
+       files are not edited. The clock pad buffers are spread by a rule in the grade's clock
+       script that finds them by query.
+     - ``make signoff`` from a clean clone, rebuilding r10, e01 and e02 byte for byte, with all
+       four configurations passing.
+   * - R25
+     - An SRAM adder of 3.3 mW, rounded down from 6.667 - 2 × 1.345 pJ × 1.25 GHz = 3.304 mW,
+       charges each 256x256 below its specified 6.67 mW at 1.25 GHz.
+     - low
+     - 3.31 mW in the grade's limits.
+     - The per-instance power of the grade's sign-off run, which ``make signoff-figures`` holds to
+       6.67 mW within 1 mW for each 256x256. Run g03 charged each 256x256 6.98 to 7.14 mW.
+   * - R26
+     - The ``[frozen]`` table has no key for the macros alone. Its placement key holds every cell
+       of the start layout, which a new layout cannot keep. A grade floorplan with a bank moved or
+       turned therefore passes a table that keeps ports, pins, pin_order and outline.
+     - low
+     - ``[frozen]`` proves the ports, pins, pin order and outline only. The floorplan check,
+       given e02's DEF as its reference (``scripts/check_floorplan --reference``), holds every
+       macro's position, orientation and status and every pin's side and layer to it. Final DEFs
+       are compared, because the clock tree stage raises six macros by 24 nm onto the M4 tracks.
+     - The floorplan check on the grade's final DEF against e02's (``make g125-own-checks``), which
+       g03's passes. The final DEFs of r10, e01 and e02 pass it against e02's too. ``make check-floorplan-moved`` on
+       e02's DEF failed as it must on bank 1 moved by one site
+       ("bank[1].u_bank.u_vlan_ram.u_macro stands at (42.214, 121.2) where the reference has it at
+       (42.16, 121.2)") and on table 2 turned to MX ("lane[2].u_egress.u_sh_ram.u_macro is MX
+       where the reference has it R0").

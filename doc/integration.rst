@@ -89,6 +89,44 @@ The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, a
 ``build/flow/views/NAME``. ``make views`` took about four minutes for e02 on 8 threads, beside other runs.
 
 
+Speed grade 1.25 GHz
+--------------------
+
+Revision 1.1 comes in two speed grades with the same function and configuration interface. e02
+serves pipes clocked at 1.125 GHz, and the 1.25 GHz grade, a layout of its own built from the RTL,
+serves pipes clocked at 800 ps. Take the views of the grade that matches your pipe's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Pipe clock
+     - Layout
+     - Committed views
+   * - 1.125 GHz (889 ps)
+     - e02
+     - ``views/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``)
+   * - 1.25 GHz (800 ps)
+     - 1.25 GHz grade
+     - ``views/g125/``, the same four files
+
+The grade's pins, pin order and abstract outline equal e02's, and its macros stand where e02's
+stand, so it takes e02's slot without a change to the chip's floorplan or bump map. Its Liberty
+models are its own, with arcs and setup and hold times from the grade's layout and clk at 800 ps.
+Do not time a 1.25 GHz pipe with e02's models. ``make g125-views`` builds the grade's full set of
+views into ``build/g125/flow/views/final``, and ``make g125-views-commit`` copies the abstract and
+the three Liberty files to ``views/g125/``.
+
+The grade needs clk at 800 ps, with e02's lane budgets (see `Pins`_). The clock, power, test and
+reset rules below hold for both grades. Take the lengths and order of the grade's scan chains from
+its own netlist.
+
+On the grade's hand-off layout g03 the clock report reads 342.3 ps at the latest register and
+329.6 ps mean insertion at SS, skew 20.2, 25.5 and 33.2 ps at SS, TT and FF, and port registers
+within 6.4, 13.1 and 20.0 ps of the mean. Its virus load is 111.36 mW at SS, against e02's
+99.37 mW (``runs/g125.rst``).
+
+
 Pins
 ----
 
@@ -118,9 +156,10 @@ the order of bits within a lane. Place the block so that its lanes line up with 
 neighbours.
 
 The block's lane budgets are 355 ps of input delay and 445 ps of output delay in the 889 ps cycle,
-counted from the mean clock arrival at its port registers. Outside the block, a neighbour has 355 ps
-from its clock edge to the block's input pins, and the block's outputs leave you 445 ps from its pins
-to the capturing register. Hold at the block's ports is met with zero delay outside.
+and in the 800 ps cycle of the 1.25 GHz grade, counted from the mean clock arrival at its port
+registers. Outside the block, a neighbour has 355 ps from its clock edge to the block's input pins,
+and the block's outputs leave you 445 ps from its pins to the capturing register. Hold at the
+block's ports is met with zero delay outside.
 
 
 Clock
@@ -134,9 +173,9 @@ clock report on the extracted e02 (``make clock-report-final``) reads:
 ==================================  ========  ========  ========
 Figure                              SS        TT        FF
 ==================================  ========  ========  ========
-Insertion at the latest register    345.1 ps
-Mean insertion                      333.3 ps
-Skew                                21.7 ps   19.6 ps   23.5 ps
+Insertion at the latest register    345.0 ps
+Mean insertion                      333.4 ps
+Skew                                21.5 ps   19.7 ps   23.7 ps
 Port registers from the mean        10.1 ps   7.2 ps    13.1 ps
 ==================================  ========  ========  ========
 

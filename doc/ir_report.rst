@@ -78,6 +78,33 @@ worst point is where it was in e01, at the top edge beside the pair 1 channel am
 clock pad buffers. Before the drop ECO, in r10, the VSS rail read 2.25% at the margin point at
 the top edge beside bank 1 (``doc/images/ir_margin_map_r10.png``, ``runs/ir_eco.rst``).
 
+Speed grade 1.25 GHz
+--------------------
+
+The 1.25 GHz grade (g03, whole sign-off run g03, ``runs/g125.rst``) has the same bumps and the
+released grid plus the straps of its own grid script: an M5 strap at each rail end farther than
+3 um from a strap of its net, and a VSS M6 strap along the top and bottom core edges. Its virus
+run at 800 ps draws 111.36 mW at SS, of which 70.28 mW is the SRAMs'. Each 256x256 is charged its
+Liberty figure plus 3.31 mW, 6.98 to 7.14 mW, against the specification's 6.67 mW at 1.25 GHz,
+and each 256x32 its Liberty figure alone, 3.50 to 3.55 mW. These SRAM figures, and the drop that
+rests on them, are estimates on the typical-only SRAM views.
+
+============  ============================  ============================  ====================
+Rail          At virus power                At 1.25 times virus power     Where
+============  ============================  ============================  ====================
+VDD           9.38 mV, 1.49%                11.73 mV, 1.86%               (291.8, 44.0) um
+VSS           8.88 mV, 1.41%                11.10 mV, 1.76%               (293.9, 164.2) um
+============  ============================  ============================  ====================
+
+.. image:: images/ir_margin_map_g125.png
+
+The map is drawn like e02's, at 1.25 times virus power. Both worst points lie in the strip east of
+the split-horizon tables, where e02's VDD peak also sat. VDD's is on a tree buffer of the east
+register tap east of table 0, with two thirds of its window's current drawn by the table, and
+VSS's lies east of table 3. The grade's first layout g01 had its worst VSS point at 9.36 mV on
+the top row of pair channel 0, whose rails lay 4.9 um from a VSS M6 strap; the edge strap took
+that point to 8.23 mV in g03.
+
 What the figures rest on
 ------------------------
 

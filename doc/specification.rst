@@ -19,7 +19,8 @@ and c01 to r10 the layout runs of ``runs/runs.csv``, and +test names a testbench
 without a run is a target or a planning estimate.
 
 This document describes revision 1.1, which adds the block mask to release 1.0 (see `Revision
-1.1`_). The figures measured so far come from the layouts of release 1.0.
+1.1`_). The figures measured so far come from the layouts of release 1.0. Revision 1.1 also has a
+speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_).
 
 RTL freeze
 ----------
@@ -97,6 +98,221 @@ holds the packet, whose answer is not masked. The patched bench adds these runs.
        held low across a block write, so that a younger lane-0 lookup retires in the cycle right
        after the packet (the block_stall case)
      - catches a block write that takes effect late
+
+
+Speed grade 1.25 GHz
+--------------------
+
+Pipes clocked at 1.25 GHz (800 ps) take a speed grade of the block. It is a new layout of revision
+1.1, block mask included, built from the RTL for 800 ps at SS. Its floorplan is made by the same
+script as e02's (``flow/floorplan.tcl``), so it has e02's outline, ports, pins, pin order, macros
+and macro placement and drops into the same slot in the pipe. The released layouts are not changed
+by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Layout
+     - Pipe clock
+     - Revision
+   * - r10, e01
+     - 1.125 GHz (889 ps)
+     - release 1.0, opcodes 6 and 7 answered as reserved
+   * - e02
+     - 1.125 GHz (889 ps)
+     - 1.1
+   * - 1.25 GHz grade
+     - 1.25 GHz (800 ps)
+     - 1.1
+
+The function is that of revision 1.1 and does not depend on the period. The grade's design file
+(``eco/design_g125.json``) gives clk a period of 0.8 ns, which sign-off passes to every bench run,
+so the twelve runs of the revision 1.1 bench, the power-virus run included, run at 800 ps. In func
+clk has a period of 800 ps, and shift stays on scan_clk at 10 ns.
+
+The grade is judged by its own sign-off configuration (``signoff/epf_g125.toml``, name epf-g125),
+on its RTL copy, the revision 1.1 bench and its own synthesized netlist. ``make g125`` builds it in
+``build/g125``, and its layout runs are named g01 onwards. The configuration's ``[frozen]`` table
+takes e02's DEF as the start and keeps its ports, pins, pin order and outline. That table cannot
+hold the macros, so the floorplan check compares the grade's final DEF with e02's and requires
+every macro's position, orientation and status and every pin's side and layer to be the same.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+e02's worst path at 889 ps (+39.8 ps in run blk1) runs through the block-mask word gates into lane
+1's output registers. With the same cells it would miss 800 ps by about 49 ps. A fresh synthesis
+folds these gates into the egress logic. LVT is unrestricted and SLVT is allowed up to 25% of
+instances, so the grade is closed first by threshold voltage and sizing at placement, then by
+placement and the clock tree. The clock tree can give the output registers at most about 13 ps,
+which is 350 ps less e02's mean arrival of 336.6 ps, because e02's latest register already arrives
+at 345.0 ps on an SLVT tree.
+
+The RTL is changed last. The locked bench checks the ports to the cycle (latency exactly seven,
+the answer and grant times of configuration packets), so an RTL change for the grade must keep
+every port's cycle behaviour. Logic restructured within a stage, a duplicated register, or a
+register moved with the equivalence check told of it can be used. Each change needs a reason from
+a placed timing report at 800 ps, touches only ``rtl/``, and is a patch of its own that make
+applies after ``eco/block_mask.patch`` (G125_PATCHES in ``flow/g125/config.mk``). The grade's
+design file names the patched copy. A pipeline stage would change the latency of seven and is
+outside the grade.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The neighbouring stages keep their delays at the boundary, so the port budgets stay at 355 ps of
+input delay and 445 ps of output delay, counted from the mean clock arrival at the port registers.
+Uncertainty, OCV and the clock targets are those of `Timing budgets`_ and `Clocking`_. The case
+against scaling the port budgets with the period is row R22 of the design review (Kempten-EPF
+design review, Speed grade 1.25 GHz review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget at SS
+   * - Lane input to input register
+     - 800 - 355 - 27 = 418 ps, less setup and OCV
+   * - out_ready to the output stage's enables
+     - the same 418 ps, less setup and OCV. r10's worst path, lane 3's out_ready into its output
+       valid flip-flop at +93.2 ps (full6), comes to about +4 ps with the same cells
+   * - Schedule stage
+     - about 710 ps for request decode, arbitration and the request register, 89 ps less than at
+       889 ps
+   * - Request register to SRAM
+     - 800 - 50 - 27 = 723 ps, less clock-to-output and OCV, for up to 250 µm of wire and 55 ps of
+       SRAM setup, in a cycle shortened by the 50 ps early SRAM clock
+   * - SRAM to slot register
+     - 800 + 50 - 27 - 240 = 583 ps, less setup and OCV, after the 240 ps derated access, for up
+       to 150 µm of wire, half select, reduction and the 8:1 select
+   * - Retire to output register
+     - 800 + 50 - 27 - 240 = 583 ps, less setup and OCV, after the split-horizon SRAM's 240 ps
+       derated access, for the bitmap AND, isolation, block mask, source suppression and the
+       output and skid select
+   * - Output register to lane output
+     - 800 - 445 - 27 = 328 ps of clock-to-output and pin wire
+
+Hold does not depend on the period, but faster cells on short paths need more hold buffers. The
+hold census of the grade is therefore reported beside r10's, class by class.
+
+SRAM power and drop
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM power for the IR analysis follows the clock. A 256x256 is specified at 6 mW at 1.125 GHz,
+which is 5.33 pJ a read and 6.67 mW at 1.25 GHz. Its Liberty charges 2 × 1.345 pJ × 1.25 GHz =
+3.36 mW at the clock pin, so 3.31 mW is added on top (6.667 - 3.363 = 3.304, rounded up so that no
+bank is charged below its specified power). The 256x32's 1.5 mW at 1.125 GHz becomes 1.67 mW,
+which its Liberty's 3.36 mW already exceeds, so nothing is added to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 16 28
+
+   * - Macro
+     - Specified at 1.25 GHz
+     - Liberty charges
+     - Added
+     - In the analysis
+   * - fakeram7_256x256
+     - 6.67 mW
+     - 3.36 mW
+     - 3.31 mW
+     - 6.67 mW, 53.4 mW for eight
+   * - fakeram7_256x32
+     - 1.67 mW
+     - 3.36 mW
+     - none
+     - 3.36 mW, 13.45 mW for four
+
+As a planning estimate, dynamic power scales with the clock and leakage does not, so e02's
+99.37 mW in run blk1, 2.12 mW of it leakage, becomes about 110 mW at 800 ps. Scaled by the same
+ratio, e02's drop at 1.25 times virus power comes to about 2.15% on VDD and 1.89% on VSS, against
+the limit of 3%. The grade's grid and clock scripts (``flow/g125/pdn.tcl``, ``flow/g125/cts.tcl``)
+carry the drop ECO's fixes as rules from the start. A rail end farther than 3 µm from an M5 strap
+of its net gets a strap of its own, and each chain of clock pad buffers is set out 1.5 µm apart
+along its row. The drop map is read again on the grade's own run, because the hot spots move with
+a new placement.
+
+Views
+~~~~~
+
+The grade's views are kept in ``views/g125/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``,
+``epf_fast.lib``). At the pins they equal e02's. The ports, pins, pin order and the abstract's
+outline are the same, and the macros and their placement are e02's. The timing models differ.
+They are built as e02's are, each corner's Liberty written in a session of its own from the func
+constraints without the input driving cells. The constraints and the layout are the grade's own,
+so the arcs and the setup and hold times follow the grade's paths and clock tree, with clk at
+800 ps.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's hand-off layout is g03 (``runs/g125.rst``). Its figures come from the whole sign-off
+run g03 and the own checks on it. Timing and power rest on the SRAMs' typical-only views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 26 18
+
+   * - Target
+     - Limit
+     - g03
+     - Judged by
+   * - Clock period at SS
+     - 800 ps, no negative setup slack
+     - +52.7 ps (func, SS)
+     - sign-off slack
+   * - Hold at every corner
+     - no negative slack
+     - +7.7 ps (FF)
+     - sign-off slack
+   * - Clock insertion delay
+     - at most 350 ps at SS
+     - 342.3 ps latest, 329.6 ps mean
+     - project clock report
+   * - Clock skew
+     - at most 80 ps
+     - 20.2 ps at SS, 33.2 ps at FF
+     - project clock report
+   * - Registers on port paths
+     - within 30 ps of the mean
+     - 20.0 ps (FF)
+     - project clock report, sign-off clocks
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 30.4 ps
+     - project clock report
+   * - SLVT share
+     - at most 25% of instances
+     - 5.5%
+     - project clock report
+   * - Static IR drop at virus power
+     - 2.4% per rail
+     - VDD 1.49%, VSS 1.41%
+     - sign-off ir
+   * - Static IR drop at 1.25 times virus power
+     - 3% per rail
+     - VDD 1.86%, VSS 1.76%
+     - ``make signoff-figures``
+   * - SRAM power in the analysis
+     - 6.67 mW for each 256x256, within 1 mW
+     - 6.98 to 7.14 mW
+     - ``make signoff-figures``
+   * - Throughput
+     - at least 3.5 copies a cycle
+     - 3.987
+     - sign-off goals
+   * - Latency
+     - at most 8 cycles
+     - 7
+     - +test=latency, sign-off goals
+   * - Die area
+     - at most 64,352 µm², e02's outline
+     - 64,352 µm², e02's macros and pins
+     - sign-off goals and frozen, floorplan check against e02's DEF
 
 
 Function
