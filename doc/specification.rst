@@ -1127,15 +1127,29 @@ The project's checks run in CI (``make ci``), except ``make model``.
    * - ``make check-floorplan-bad``
      - the same check on a copy with bank 5 turned from R180 to R0
      - fails, as it must
+   * - ``make check-floorplan-moved``
+     - with ``FLOORPLAN_REFERENCE`` set, the comparison of the macros and pin sides with a
+       reference DEF, on copies with bank 1 moved by one site and table 2 turned to MX (run in the
+       own checks of the grade, not in CI)
+     - fails, as it must
    * - ``make ir-estimate``
      - drop per rail at placement at the virus load
      - see `Targets`_
    * - ``make scan-sim``
-     - shifts all 16 chains of the placed netlist, captures once and unloads, 43,860 scan_out bits
+     - shifts all 16 chains of the placed netlist, captures once and unloads, 43,860 scan_out bits,
+       with every flop's capture predicted by one scan_clk edge of the RTL copy the netlist was
+       built from
      - passes
    * - ``make scan-sim-bad``
      - the same on a copy with one flop cut out of chain 5
      - fails, as it must
+   * - ``make scan-sim-capture-bad``
+     - the same on a copy with one flop's D pin tied to the value it must not capture
+     - fails, as it must
+   * - ``make g125-ci``
+     - the 1.25 GHz grade through placement, its early sign-off run and the floorplan and scan
+       check of its placed DEF
+     - passes
    * - ``make xcheck``
      - resets the RTL and the synthesized netlist from unknown state in a four-state simulation and
        looks for unknown control outputs and words
