@@ -335,7 +335,8 @@ names the check that covers it, and gives a result only where that check has bee
        files are not edited. The clock pad buffers are spread by a rule in the grade's clock
        script that finds them by query.
      - ``make signoff`` from a clean clone, rebuilding r10, e01 and e02 byte for byte, with all
-       four configurations passing.
+       four configurations passing. The release 1.2 run at commit ``f1ee7b9`` did so
+       (``runs/release_1.2.rst``).
    * - R25
      - An SRAM adder of 3.3 mW, rounded down from 6.667 - 2 × 1.345 pJ × 1.25 GHz = 3.304 mW,
        charges each 256x256 below its specified 6.67 mW at 1.25 GHz.
