@@ -2,7 +2,8 @@
 """Picture of a layout with a set of its cells in red
 
 Draws the die, the SRAMs and the standard cells of a DEF, with the cells that a file lists one
-to a line in red (the cells that an ECO added, say), and writes a PNG.
+to a line in red (the cells that an ECO added, say), and writes a PNG. A listed cell whose line
+adds the word 'used' is drawn in blue (a spare cell that a change took, say).
 
 usage: block_picture.py DEF LISTED_CELLS PNG WIDTH LEF...
 """
@@ -31,8 +32,13 @@ def main():
             match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
             if match and name:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
-    added = set(line.strip().replace("\\", "") for line in open(added_path) if line.strip())
-    print(f"block_picture: {len(added)} cells listed in {added_path}")
+    added = {}
+    for line in open(added_path):
+        words = line.replace("\\", "").split()
+        if words:
+            added[words[0]] = "used" if words[1:] == ["used"] else "added"
+    used = sum(1 for kind in added.values() if kind == "used")
+    print(f"block_picture: {len(added)} cells listed in {added_path}, {used} of them marked used")
 
     # Read the placed cells
     text = open(def_path).read()
@@ -44,7 +50,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("epf")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "macro", "cell", "added"], 1)}
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "macro", "cell", "added", "used"], 1)}
     x0, y0, x1, y1 = die
     for edge in (db.DBox(x0, y0, x1, y0 + 0.4), db.DBox(x0, y1 - 0.4, x1, y1),
                  db.DBox(x0, y0, x0 + 0.4, y1), db.DBox(x1 - 0.4, y0, x1, y1)):
@@ -62,7 +68,7 @@ def main():
             w, h = h, w
         x0, y0 = int(x) / units, int(y) / units
         if name.replace("\\", "") in added:
-            kind = "added"
+            kind = added[name.replace("\\", "")]
             found += 1
         elif master.startswith("fakeram"):
             kind = "macro"
@@ -79,7 +85,7 @@ def main():
     view.set_config("text-visible", "false")
     index = view.show_layout(layout, True)
     styles = {"die": (0x000000, 0x000000), "macro": (0x8080a0, 0xc8c8dc),
-              "cell": (0xb4b4b4, 0xdcdcdc), "added": (0xd00000, 0xff0000)}
+              "cell": (0xb4b4b4, 0xdcdcdc), "added": (0xd00000, 0xff0000), "used": (0x0000c0, 0x2040ff)}
     for kind, (frame, fill) in styles.items():
         props = lay.LayerPropertiesNode()
         props.source = f"{layers[kind] + 1}/0@{index + 1}"
@@ -87,13 +93,13 @@ def main():
         props.frame_color = frame
         props.fill_color = fill
         props.dither_pattern = 0
-        props.width = 3 if kind == "added" else 1
+        props.width = 3 if kind in ("added", "used") else 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_box(db.DBox(*die).enlarged(2, 2))
     height = int(int(width) * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
     view.save_image(png_path, int(width), height)
-    print(f"block_picture: {found} listed cells drawn in red, {png_path} written")
+    print(f"block_picture: {found - used} listed cells drawn in red and {used} in blue, {png_path} written")
 
 
 if __name__ == "__main__":
