@@ -79,9 +79,14 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(call sums,$(BUILD
 	grep '^place: ' $(LOGS)/place.log | tee $(BUILD)/reports/place_summary.txt
 
 # Checks on the placed design
+# With FLOORPLAN_SPARES set, the layout must hold the spare cell clusters; SPARES_USED names a list
+# of spares that a later change took into use, which need not be tied off.
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
+FLOORPLAN_SPARES ?=
+SPARES_USED ?=
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan $(FLOORPLAN_DEF)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))
+	python3 scripts/check_floorplan $(FLOORPLAN_DEF)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))$(if \
+	  $(FLOORPLAN_SPARES), --spares)$(if $(SPARES_USED), --spares-used $(SPARES_USED))
 
 # Turn bank 5 from R180 to R0, the case of review finding R15, and expect the check to fail
 check-floorplan-bad: $(BUILD)/placed.def
@@ -95,6 +100,31 @@ check-floorplan-bad: $(BUILD)/placed.def
 	grep -q 'FAIL scan chains.*chain 3 forks or breaks' $(BUILD)/scan_gate_or.txt \
 	  || { echo "check-floorplan-bad: the check passed chain 3 through an OR gate"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on chain 3 leaving through an OR gate, as it must"
+
+# Take one input of a scheduler spare off its tie net, then remove every cluster of bank 3 with its
+# tie nets, from a layout with spares, and expect the spare rules to fail on each
+SPARE_BAD ?= $(basename $(FLOORPLAN_DEF))_spare_bad
+SPARE_FLOATING ?= spare_scheduler_0_nand2_1
+SPARE_FLOATING_PIN ?= B
+SPARE_REMOVED ?= bank3
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad: $(FLOORPLAN_DEF)
+	@mkdir -p $(SPARE_BAD)
+	sed -E 's/ \( $(SPARE_FLOATING) $(SPARE_FLOATING_PIN) \)//' $(FLOORPLAN_DEF) > $(SPARE_BAD)/floating.def
+	cmp -s $(FLOORPLAN_DEF) $(SPARE_BAD)/floating.def && { echo "check-floorplan-spare-bad: no spare input was untied"; exit 1; } || true
+	if python3 scripts/check_floorplan $(SPARE_BAD)/floating.def --spares > $(SPARE_BAD)/floating.txt; then \
+	  echo "check-floorplan-spare-bad: the check passed a floating spare input"; exit 1; fi
+	grep 'FAIL spare ties.*: $(SPARE_FLOATING)/$(SPARE_FLOATING_PIN) is floating' $(SPARE_BAD)/floating.txt \
+	  || { echo "check-floorplan-spare-bad: the check did not name the floating input"; exit 1; }
+	@echo "check-floorplan-spare-bad: the check failed on the floating input $(SPARE_FLOATING)/$(SPARE_FLOATING_PIN), as it must"
+	perl -ne '$$drop = 1 if /^\s*- spare_$(SPARE_REMOVED)_\d+_/; print unless $$drop; $$drop = 0 if /;\s*$$/' \
+	  $(FLOORPLAN_DEF) > $(SPARE_BAD)/removed.def
+	cmp -s $(FLOORPLAN_DEF) $(SPARE_BAD)/removed.def && { echo "check-floorplan-spare-bad: no $(SPARE_REMOVED) cluster was removed"; exit 1; } || true
+	if python3 scripts/check_floorplan $(SPARE_BAD)/removed.def --spares > $(SPARE_BAD)/removed.txt; then \
+	  echo "check-floorplan-spare-bad: the check passed a unit without spares"; exit 1; fi
+	grep 'FAIL spare count.*: unit $(SPARE_REMOVED) has no spare cluster' $(SPARE_BAD)/removed.txt \
+	  || { echo "check-floorplan-spare-bad: the check did not name $(SPARE_REMOVED)"; exit 1; }
+	@echo "check-floorplan-spare-bad: the check failed on $(SPARE_REMOVED) without a cluster, as it must"
 
 # Comparison with a reference layout
 # With FLOORPLAN_REFERENCE set, check-floorplan also requires the die area, every macro's position,
@@ -138,11 +168,12 @@ early: $(BUILD)/placed.def
 flow-ci: place check-floorplan check-floorplan-bad ir-estimate equivalence early
 
 # Function checks of the sign-off command
-# The revision 1.1 copy's bench runs too, and the 1.25 GHz grade's at 800 ps; their coverage and
-# mutants run in make signoff.
-function-ci: block-rtl g125-rtl
+# The revision 1.1 and 1.2 copies' benches run too, and the 1.25 GHz grade's at 800 ps; their
+# coverage and mutants run in make signoff.
+function-ci: block-rtl metal-rtl g125-rtl
 	signoff run signoff/epf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/epf_block.toml --only lock,design,bench --out build/signoff/function_block
+	signoff run signoff/epf_metal.toml --only lock,design,bench --out build/signoff/function_metal
 	signoff run signoff/epf_g125.toml --only lock,design,bench --out build/signoff/function_g125
 
 # Test command of the continuous integration
@@ -217,11 +248,11 @@ $(BUILD)/layout.png $(BUILD)/layout_clock.png &: $(call sums,$(BUILD)/final.def 
 
 # Hand-off views
 # The views come from the database VIEW_SOURCE and the netlist and GDS beside it, into a folder
-# named after it; the hand-off database is the block mask ECO's. Each corner's session extracts the
+# named after it; the hand-off database is the metal-only ECO's. Each corner's session extracts the
 # layout and writes that corner's Liberty from
 # the functional constraints without the input driving cells; the slow session writes the abstract
 # too. Each mode's constraints are written flat in a session of their own.
-VIEW_SOURCE ?= $(BUILD)/block_eco.odb
+VIEW_SOURCE ?= $(BUILD)/metal_eco.odb
 VIEW_MODES := func shift
 view_layout = $(basename $(VIEW_SOURCE))
 HANDOFF = $(VIEWS)/$(notdir $(view_layout))
@@ -293,8 +324,9 @@ clock-report:
 # The base layout is rebuilt from the committed files where their inputs changed, judged whole in
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
 # that run's drop and judged whole by its own configuration. The block mask ECO of revision 1.1 is
-# made on the drop ECO's layout, the hand-off views are built from it, and it is judged whole with
-# the release bars. The 1.25 GHz grade is then built from its RTL copy and judged whole with the
+# made on the drop ECO's layout, the spare cells on the block mask ECO's, and revision 1.2 as a
+# metal-only change on the spare layout, whose hand-off views are built and judged with the
+# release bars. The 1.25 GHz grade is then built from its RTL copy and judged whole with the
 # release bars too. The own checks run on each layout. The target fails when a verdict is FAIL or
 # any own check fails; each own check runs whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
@@ -308,10 +340,14 @@ signoff: final
 	  $(MAKE) --no-print-directory ir-eco || exit 1; \
 	  signoff run signoff/epf_ir.toml --out $(IR_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory block-rtl block-synth block-eco views || exit 1; \
-	  signoff run signoff/epf_block.toml --release --out $(BLOCK_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory block-rtl block-synth block-eco || exit 1; \
+	  signoff run signoff/epf_block.toml --out $(BLOCK_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
 	    OWN_CHECKS="$(OWN_CHECKS) block-equivalence" || status=1; \
+	  $(MAKE) --no-print-directory spare-eco || exit 1; \
+	  $(MAKE) --no-print-directory spare-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory g125 g125-views || exit 1; \
 	  signoff run signoff/epf_g125.toml --release --out $(G125_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
@@ -406,6 +442,10 @@ $(BUILD)/ir_eco.gds: $(call sums,$(BUILD)/ir_eco.def scripts/gds_merge.py)
 
 # Revision 1.1
 include mk/block.mk
+
+# Spare cells and revision 1.2
+include mk/spare.mk
+include mk/metal.mk
 
 # Speed grade 1.25 GHz
 include mk/g125.mk
