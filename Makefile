@@ -88,6 +88,12 @@ check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan $(FLOORPLAN_DEF)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))$(if \
 	  $(FLOORPLAN_SPARES), --spares)$(if $(SPARES_USED), --spares-used $(SPARES_USED))
 
+# The same check on a DEF as it stands, without remaking it
+.PHONY: check-floorplan-as-built
+check-floorplan-as-built:
+	python3 scripts/check_floorplan $(FLOORPLAN_DEF)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))$(if \
+	  $(FLOORPLAN_SPARES), --spares)$(if $(SPARES_USED), --spares-used $(SPARES_USED))
+
 # Turn bank 5 from R180 to R0, the case of review finding R15, and expect the check to fail
 check-floorplan-bad: $(BUILD)/placed.def
 	sed -E '/^ *- bank\\\[5\\\]\S* fakeram7_256x256 /s/\) S ;/) N ;/' $(BUILD)/placed.def > $(BUILD)/flipped.def

@@ -12,7 +12,7 @@ synth = "build/block/synth.v"
 def = "$layout/block_eco.def"
 gds = "$layout/block_eco.gds"
 
-# Hand-off layout of release 1.0
+# Block mask ECO on e01
 # The functional ECO adds the block mask's cells in free rows and moves no start cell. The new
 # flops hang on a leaf buffer of their own under the east register tap, so the clock tree and
 # the logic differ from the start by design.
@@ -102,16 +102,6 @@ max = 1.6
 [[goal]]
 figure = "cells_added"
 max = 1500
-
-# Hand-off views
-# The committed abstract and timing models must equal the ones just built from this layout.
-[[rebuilt]]
-committed = "views/epf.lef"
-built = "build/flow/views/block_eco/epf.lef"
-
-[[rebuilt]]
-committed = "views/epf_*.lib"
-built = "build/flow/views/block_eco/epf_*.lib"
 
 # Faults
 # Each plants a bug in the patched copy under build/block, which the bench reads.

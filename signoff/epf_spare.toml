@@ -113,5 +113,6 @@ max = 2040
 [[fault]]
 name = "spare_flop_clocked"
 build = "python3 tests/faults/spare_flop_clocked.py build/flow/spare_eco.def"
-command = "make --no-print-directory check-floorplan FLOORPLAN_DEF=build/flow/spare_eco.def"
+command = "make --no-print-directory check-floorplan-as-built FLOORPLAN_DEF=build/flow/spare_eco.def FLOORPLAN_SPARES=1"
+needs = ["build/flow/spare_eco.def"]
 says = "FAIL spare ties"
