@@ -75,3 +75,24 @@ epf-ir,setup_slack_ns,0.093153
 epf-ir,synth_cells,51211
 epf-ir,timed_endpoints,64144
 epf-ir,wire_length_um,787999
+epf-spare,bench_block_time_lane0,10
+epf-spare,bench_block_time_lane1,8
+epf-spare,bench_block_time_lane2,8
+epf-spare,bench_block_time_lane3,8
+epf-spare,bench_latency_cycles,7
+epf-spare,bench_throughput,3.987
+epf-spare,bench_virus_end_ns,4283.2
+epf-spare,bench_virus_start_ns,727.2
+epf-spare,cell_area_um2,10351.2
+epf-spare,core_area_um2,62133.9
+epf-spare,die_area_um2,64351.7
+epf-spare,excepted_endpoints,4
+epf-spare,exceptions,6
+epf-spare,hold_slack_ns,0.01023
+epf-spare,max_delays_ns,0.889
+epf-spare,period_ns,0.889
+epf-spare,power_mw,99.3851
+epf-spare,setup_slack_ns,0.039709
+epf-spare,synth_cells,51041
+epf-spare,timed_endpoints,64272
+epf-spare,wire_length_um,807295
