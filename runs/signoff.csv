@@ -75,6 +75,27 @@ epf-ir,setup_slack_ns,0.093153
 epf-ir,synth_cells,51211
 epf-ir,timed_endpoints,64144
 epf-ir,wire_length_um,787999
+epf-metal,bench_block_time_lane0,10
+epf-metal,bench_block_time_lane1,8
+epf-metal,bench_block_time_lane2,8
+epf-metal,bench_block_time_lane3,8
+epf-metal,bench_latency_cycles,7
+epf-metal,bench_throughput,3.987
+epf-metal,bench_virus_end_ns,4283.2
+epf-metal,bench_virus_start_ns,727.2
+epf-metal,cell_area_um2,10351.2
+epf-metal,core_area_um2,62133.9
+epf-metal,die_area_um2,64351.7
+epf-metal,excepted_endpoints,4
+epf-metal,exceptions,6
+epf-metal,hold_slack_ns,0.01023
+epf-metal,max_delays_ns,0.889
+epf-metal,period_ns,0.889
+epf-metal,power_mw,99.5081
+epf-metal,setup_slack_ns,0.039546
+epf-metal,synth_cells,51229
+epf-metal,timed_endpoints,64272
+epf-metal,wire_length_um,808215
 epf-spare,bench_block_time_lane0,10
 epf-spare,bench_block_time_lane1,8
 epf-spare,bench_block_time_lane2,8
