@@ -106,12 +106,14 @@ metal-equivalence: $(BUILD)/metal_eco.v $(METAL)/synth.v
 METAL_COMPARE_BAD := $(METAL_DIR)/compare_bad
 metal-compare-bad: $(BUILD)/metal_eco.def $(METAL_START).def $(METAL_DIR)/placed.nets
 	@mkdir -p $(METAL_COMPARE_BAD)
-	perl -pe 'if (!$$done && /^\s+NEW M5 \( (\d+) (\d+) \)/) { my $$y = $$2 + 144; s/\( $$1 $$2 \)/( $$1 $$y )/; $$done = 1 }' \
+	perl -pe 'if (!$$done && /^(\s+NEW M5 \( )(\d+) (\d+)( \).*)$$/) { $$_ = $$1 . $$2 . " " . ($$3 + 144) . $$4 . "\n"; $$done = 1 }' \
 	  $(BUILD)/metal_eco.def > $(METAL_COMPARE_BAD)/moved.def
 	cmp -s $(BUILD)/metal_eco.def $(METAL_COMPARE_BAD)/moved.def && { echo "metal-compare-bad: no M5 segment was moved"; exit 1; } || true
 	if python3 scripts/held_route compare $(METAL_START).def $(METAL_COMPARE_BAD)/moved.def --nets $(METAL_DIR)/placed.nets \
 	  --layers-held $(METAL_HELD_LAYERS) > $(METAL_COMPARE_BAD)/moved.txt 2>&1; then \
 	  echo "metal-compare-bad: the comparison passed a moved M5 segment"; exit 1; fi
+	grep 'FAIL.*M5' $(METAL_COMPARE_BAD)/moved.txt \
+	  || { echo "metal-compare-bad: the comparison did not fail on M5"; tail -5 $(METAL_COMPARE_BAD)/moved.txt; exit 1; }
 	@echo "metal-compare-bad: the comparison failed on a moved M5 segment, as it must"
 
 # Own checks on m01
