@@ -359,3 +359,85 @@ names the check that covers it, and gives a result only where that check has bee
        ("bank[1].u_bank.u_vlan_ram.u_macro stands at (42.214, 121.2) where the reference has it at
        (42.16, 121.2)") and on table 2 turned to MX ("lane[2].u_egress.u_sh_ram.u_macro is MX
        where the reference has it R0").
+
+
+Revision 1.2 review
+-------------------
+
+Revision 1.2, the routed flag made as a metal-only ECO on the spare-cell layout e03, was checked
+against the requirements and the released design by working concrete cases through it. Rows R27 to
+R30 are its findings. Each was fixed without easing any requirement. The last column names the
+check or run that covers it, and gives a result only where that check has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The routed flag gates the source-port decode, which lies on e02's worst setup path, +39.8 ps
+       at SS (run blk1) from a lane's retire register through the decode to an output register. An
+       RVT NAND2 spare adds about 35 ps at 3 fF, and the detour to the spare and back adds wire on
+       top, which takes the whole slack. m01 cannot add, move or resize a cell, so no repair after
+       routing can win the time back.
+     - high
+     - Every cluster holds LVT NAND2, NOR2 and INV spares at x2 drive, and each unit's clusters
+       stand among its own cells. The cut is timed on e03's extracted database with the spares where
+       they stand, before any routing, and a cut on the decode input with the most slack is
+       preferred. After three failed attempts the change falls back to a base-layer ECO on e03, and
+       the miss is listed.
+     - The timing of the chosen cut on e03's extracted database, and sign-off timing of m01, func
+       at SS. The cut taken gates the lines of ``source_port[4]``, whose decode inputs had
+       333.5 ps of setup slack in the flow's timing of e03, with two LVT NAND2x2 spares a lane.
+       m01's sign-off run met1 gives +39.5 ps at SS against e03's +39.7 ps, and the worst path
+       (lane 1's isolation group to untagged bit 126) does not pass through the new gates. The
+       first attempt stood (``runs/revision_1_2.rst``).
+   * - R28
+     - A spare count taken from the block's total alone, about 70 clusters, leaves cells 34 µm from
+       the nearest spare, against the 25 µm that the spread rule allows. One inverter of bit 62
+       cannot serve the four lanes, whose egress stages stand in separate quarters of the east
+       region.
+     - medium
+     - Each unit instance gets clusters in proportion to its cells, one for about every 600 and at
+       least one, about 105 in all, spread over the unit's cells. The 25 µm rule is checked, and
+       clusters are added where it fails. Each lane has an inverter or buffer of its own
+       retire_desc_q[62].
+     - The floorplan check's spare rules on e03's final DEF (clusters per unit instance, the 25 µm
+       distance), and m01's netlist, in which each lane's decode takes the flag of its own lane.
+       e03 has 120 clusters: 102 from the count rule and 18 added for reach, at
+       least one in each of the 27 unit instances. The floorplan check passes with the farthest
+       cell 23.5 µm from a cluster (runs spr1 and met1), and fails on a floating spare input and
+       on bank 3 without a cluster. Each lane's two gates take the flag from a spare buffer of
+       that lane's own ``retire_desc_q[62]``.
+   * - R29
+     - Sign-off counts an added flip-flop as a change to the frozen clock tree, so e03's
+       ``[frozen]`` table, which keeps e02's clock tree with no exception, fails on the spare
+       flip-flops. The project's scan checks would report their tied scan enables and flip-flops on
+       no chain.
+     - medium
+     - e03's ``[frozen]`` table excepts the spare flip-flops, with the reason. The scan shift and
+       capture checks and the floorplan check's chain rule leave out the ``spare_*`` cells and
+       report how many they left out.
+     - Sign-off frozen on e03 and m01, and the scan shift and capture checks and the floorplan
+       check on both, each with its count of spares left out. Sign-off frozen passes on e03 with the 120 spare flip-flops excepted and on
+       m01; the scan shift and capture checks pass on both with 14,620 flops, leaving out 120
+       spare flip-flops, and the floorplan check's chain rule leaves out 120.
+   * - R30
+     - The bench puts the lane number in metadata bits 33:32, descriptor bits 62:61, so under
+       revision 1.2 every copy of lanes 2 and 3 would be routed and no copy of lanes 0 and 1. A
+       patch that exempts lanes 2 and 3 from source suppression regardless of bit 62 then passes
+       every run, and the equivalence check, which proves the netlist against that patched RTL,
+       cannot see it.
+     - high
+     - The bench patch moves the lane tag out of bit 62, and a new run sets and clears bit 62 at
+       random on every lane. A planted fault exempts one lane from source suppression regardless of
+       the flag.
+     - The revision 1.2 bench with the new run, and the faults check with the planted fault, which
+       the bench must catch. The revision 1.2 bench passes its 12 runs on the revision 1.2 copy,
+       and in run met1 the routed run checked 340 to 455 hairpin copies and 144 to 335
+       suppressions a lane. Both planted faults (lane 0 exempt, lanes 1 to 3 ignoring the flag)
+       fail the routed run in sign-off's faults check (run met1).

@@ -10,28 +10,42 @@ and configure it. The ports and their behaviour are specified in ``doc/interface
 Hand-off views
 --------------
 
-The hand-off layout of revision 1.1 is e02, the functional ECO that adds the block mask to the
-drop ECO e01 (release 1.0, itself an ECO on the base layout r10). Its whole sign-off run blk1
-passed (SIGNOFF PASS, 31 checks). e02 keeps e01's ports, pins, pin order, outline and placement,
-and its new cells stand in free rows:
+The block is handed off as two layouts with the same pins, pin order, outline and macros, one for
+each pipe clock (see `Pipe clock and revision`_). The layout for pipes at 1.125 GHz is m01, which
+carries revision 1.2. It was built on the drop ECO e01 (release 1.0, itself an ECO on the base
+layout r10) in three steps, each of which keeps the ports, pins, pin order, outline and placement
+of the layout it starts from:
 
-=================================  ==========================================================
-Figure                             e02 (blk1)
-=================================  ==========================================================
-Cells added                        774: 553 of the netlist patch with the 32 mask flip-flops
-                                   and their clock leaf buffer, 134 hold, 66 slew and 21 setup
-                                   buffers
-Cells moved, removed, resized      0, 0, 0
-Cells placed                       63,638
-Nets routed again                  1,405
-Router and DRC violations          0, 0
-=================================  ==========================================================
+- e02 adds the block mask of revision 1.1 as a functional ECO, with its new cells in free rows.
+- e03 adds a reserve of spare cells to e02 and keeps the function of revision 1.1.
+- m01 makes revision 1.2 on e03 in metal only. Its cells, fill, power grid, clock nets and layers
+  from M5 up are e03's, and it differs from e03 only in the M1 to M4 and V0 to V3 wiring of the
+  changed nets (Kempten-EPF specification, Revision 1.2).
 
-Every view is built by ``make views`` from e02's database (``build/flow/block_eco.odb``) into
-``build/flow/views/block_eco``. The abstract and the three timing models are also committed in
-``views/`` at the top of the repository, so you can place the block and time the chip without
-building the layout. The committed views were built from e02's database and are compared with a
-fresh build by its sign-off (run blk1: 4 of 4 equal).
+The figures in these notes are e02's, from its whole sign-off run blk1 (SIGNOFF PASS, 31 checks),
+unless they name another layout. m01's timing, clock tree, drop, scan chains and hold buffers equal
+e02's within the run's noise (runs spr1 and met1, ``runs/revision_1_2.rst``): setup +39.5 ps at SS
+against +39.8 ps, hold +10.2 ps at FF, the same clock report (latest register 345.0 ps, mean 333.4
+ps, skew 21.5 ps at SS), VDD drop 1.56% against 1.55% and VSS 1.36%.
+
+=================================  ===========================  ===========================
+Figure                             e02 (blk1)                   m01 (met1)
+=================================  ===========================  ===========================
+Cells added                        774, the block mask patch    0 (e03 added 2,160 spare
+                                   with its clock leaf and      cells and ties to e02)
+                                   221 repair buffers
+Cells moved, removed, resized      0, 0, 0                      0, 0, 0
+Cells placed                       63,638                       65,798
+Nets routed again                  1,405                        35, on M1 to M4 only
+Router and DRC violations          0, 0                         0, 0
+=================================  ===========================  ===========================
+
+Every view is built by ``make views`` from the hand-off layout's database. The abstract and the
+three timing models are also committed in ``views/`` at the top of the repository, so you can place
+the block and time the chip without building the layout. From revision 1.2 on the committed views
+are m01's, built from ``build/flow/metal_eco.odb`` into ``build/flow/views/metal_eco``, and run met1
+found them equal to a fresh build (4 of 4). The slow model's session reads setup +27.6 ps and hold
++24.7 ps, against e02's +28.0 ps and +24.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -89,31 +103,38 @@ The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, a
 ``build/flow/views/NAME``. ``make views`` took about four minutes for e02 on 8 threads, beside other runs.
 
 
-Speed grade 1.25 GHz
---------------------
+Pipe clock and revision
+-----------------------
 
-Revision 1.1 comes in two speed grades with the same function and configuration interface. e02
-serves pipes clocked at 1.125 GHz, and the 1.25 GHz grade, a layout of its own built from the RTL,
-serves pipes clocked at 800 ps. Take the views of the grade that matches your pipe's clock.
+The two hand-off layouts have the same configuration interface, but not the same revision. Take
+the views of the layout that matches your pipe's clock, and note which revision it carries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 18 9 10 23 40
 
    * - Pipe clock
      - Layout
+     - Revision
+     - Spare cells
      - Committed views
    * - 1.125 GHz (889 ps)
-     - e02
+     - m01
+     - 1.2
+     - about 105 clusters, from e03
      - ``views/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``)
    * - 1.25 GHz (800 ps)
-     - 1.25 GHz grade
+     - g03
+     - 1.1
+     - none
      - ``views/g125/``, the same four files
 
-The grade's pins, pin order and abstract outline equal e02's, and its macros stand where e02's
-stand, so it takes e02's slot without a change to the chip's floorplan or bump map. Its Liberty
-models are its own, with arcs and setup and hold times from the grade's layout and clk at 800 ps.
-Do not time a 1.25 GHz pipe with e02's models. ``make g125-views`` builds the grade's full set of
+Only m01 lets a routed copy leave on its source port (see `Routed copies`_). The 1.25 GHz layout
+g03 is a speed grade of revision 1.1, a layout of its own built from the RTL. Its pins, pin order
+and abstract outline equal those of e02 and m01, and its macros stand where theirs stand, so it
+takes the same slot without a change to the chip's floorplan or bump map. Its Liberty models are
+its own, with arcs and setup and hold times from the grade's layout and clk at 800 ps. Do not time
+a 1.25 GHz pipe with m01's models. ``make g125-views`` builds the grade's full set of
 views into ``build/g125/flow/views/final``, and ``make g125-views-commit`` copies the abstract and
 the three Liberty files to ``views/g125/``.
 
@@ -244,12 +265,14 @@ Test
      - 0
      - scan_clk
 
-The block has 16 scan chains, from scan_in[k] to scan_out[k], which together hold all flip-flops
-of the block. In the hand-off layout e02 they hold 913 to 915 flip-flops each, two of them mask
-flip-flops (911 to 913 in e01). The scan flip-flops have a QN output only, so each cell inverts,
-and a chain of odd length delivers its input inverted. In e02 these are chains 0, 1, 3, 6, 9 and
-12, as in e01. Each chain ends in an AND gate with test_mode, so scan_out is 0 while test_mode
-is 0. Take the lengths and order of the chains from the final netlist.
+The block has 16 scan chains, from scan_in[k] to scan_out[k], which together hold every flip-flop
+of the block except the spares. In e02, and so in e03 and m01, they hold 913 to 915 flip-flops
+each, two of them mask flip-flops (911 to 913 in e01). The spare flip-flops of e03 and m01, one in
+each cluster, are on no chain, and their inputs and clock pins are tied low. The scan flip-flops
+have a QN output only, so each cell inverts, and a chain of odd length delivers its input inverted.
+In e02 these are chains 0, 1, 3, 6, 9 and 12, as in e01. Each chain ends in an AND gate with
+test_mode, so scan_out is 0 while test_mode is 0. Take the lengths and order of the chains from the
+final netlist.
 test_mode and scan_en are static in each mode. Apply a reset after each change of test_mode.
 
 
@@ -289,11 +312,11 @@ these rules:
 Blocking a failed port
 ----------------------
 
-In revision 1.1 (layout e02) the egress queue manager stops all traffic to a port whose link has
-failed with one configuration packet. A block write (opcode 6) loads the block mask, and each set
-bit p removes port p from the egress and untagged bitmaps of every copy on every lane. A block read
-(opcode 7) answers with the mask. Answers are not masked. The mask is zero after each reset, so
-until the first block write the block filters as release 1.0 does.
+From revision 1.1 on (layouts e02, e03, m01 and g03) the egress queue manager stops all traffic to
+a port whose link has failed with one configuration packet. A block write (opcode 6) loads the
+block mask, and each set bit p removes port p from the egress and untagged bitmaps of every copy on
+every lane. A block read (opcode 7) answers with the mask. Answers are not masked. The mask is zero
+after each reset, so until the first block write the block filters as release 1.0 does.
 
 A block write takes effect only after lane 0 has accepted it and retired every older lane-0 copy.
 While out_ready[0] is held low, lane 0 can neither accept nor retire the write, and lanes 1 to 3 go
@@ -305,3 +328,21 @@ held answer. Follow these rules while a block write waits:
   ``doc/interface.rst`` gives the time from the acceptance of a block write to the first masked
   copy on each lane, with out_ready high.
 - After a reset, write the mask again if a port is still down.
+
+
+Routed copies
+-------------
+
+The chip's multicast routing sends the block routed copies, which leave in another VLAN and can go
+back out of the port they came in on. The replication engine marks a routed copy by setting bit 62
+of its descriptor. On m01 (revision 1.2) the block then keeps the source port in the copy's egress
+bitmap, and split horizon, isolation and the block mask apply as to any other copy. Bit 62 leaves
+unchanged in the output word. On lane 0 a descriptor with bit 63 set is still a configuration
+packet, whose bits 62:60 are its opcode. Lanes 1 to 3 do not decode bit 63, so a descriptor with
+bits 63 and 62 set there is a routed lookup. Follow these rules:
+
+- Clear bit 62 on every bridged copy. m01 would send a bridged copy with bit 62 set back out of its
+  source port.
+- Do not count on hairpin copies in a 1.25 GHz pipe. g03 carries revision 1.1 and suppresses a
+  routed copy on its source port like any other copy, so the routed copies that should leave
+  through their source port are lost.

@@ -10,28 +10,46 @@ rising edge of clk. This document gives what you need to check the block from it
 Revisions
 ---------
 
-This document describes revision 1.1, which adds the block mask. The mask blocks chosen egress ports
-on every lane and is written and read with opcodes 6 and 7. Each layout carries one revision.
+This document describes revision 1.2, in which a routed copy can leave on the port it came in on
+(see `Routed copies`_). Revision 1.1 added the block mask, which blocks chosen egress ports on every
+lane and is written and read with opcodes 6 and 7. Each layout carries one revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 46
+   :widths: 34 14 26 26
 
    * - Layout
      - Revision
      - Opcodes 6 and 7
+     - Bit 62 of a lookup
    * - r10, the base layout
      - release 1.0
      - reserved
+     - metadata
    * - e01, the drop ECO on r10
      - release 1.0
      - reserved
+     - metadata
    * - e02, the functional ECO on e01
      - 1.1
      - block write and block read
+     - metadata
+   * - e03, spare cells added to e02
+     - 1.1
+     - block write and block read
+     - metadata
+   * - m01, the metal-only ECO on e03, for pipes at 1.125 GHz
+     - 1.2
+     - block write and block read
+     - routed flag
+   * - g03, the speed grade for pipes at 1.25 GHz
+     - 1.1
+     - block write and block read
+     - metadata
 
 A block of revision 1.1 that has been reset and never written with opcode 6 behaves exactly as
-release 1.0, except for the answers to opcodes 6 and 7.
+release 1.0, except for the answers to opcodes 6 and 7. A block of revision 1.2 behaves as revision
+1.1 for every copy whose bit 62 is clear.
 
 
 Ports
@@ -183,8 +201,11 @@ Lookup descriptor
      - isolation group (16 groups)
    * - 28:21
      - split-horizon group (256 groups)
-   * - 62:29
-     - metadata, carried unchanged
+   * - 61:29
+     - metadata bits 32:0, carried unchanged
+   * - 62
+     - metadata bit 33, carried unchanged. From revision 1.2 on it is the routed flag, set on a
+       routed copy and clear on a bridged one.
    * - 63
      - configuration flag, decoded on lane 0 only
 
@@ -209,12 +230,27 @@ For a copy with VLAN ID v, the bitmaps are
 ::
 
    egress   = membership[v] & forwarding[v] & split_horizon[sh_group]
-              & isolation[iso_group] & ~(1 << source_port) & ~block
+              & isolation[iso_group] & ~(routed ? 0 : 1 << source_port) & ~block
    untagged = untagged[v] & egress
 
 Bit p of forwarding[v] is set when port p's spanning-tree state in entry v is 3 (forwarding). A set
 bit in a split-horizon or isolation entry permits that port, and a set bit in the block mask blocks
-it.
+it. routed is bit 62 of the descriptor. On the layouts of release 1.0 and revision 1.1 it counts as
+0 (see `Routed copies before revision 1.2`_).
+
+Routed copies
+~~~~~~~~~~~~~
+
+The chip's multicast routing hands the block routed copies as well as bridged ones. A routed copy
+leaves in another VLAN than the one it arrived in, so it can go back out of the port it came in on,
+and source suppression must not drop it. The replication engine marks a routed copy by setting bit
+62 of its descriptor. A block of revision 1.2 then keeps the source port in the copy's egress
+bitmap, provided the other terms permit it. Split horizon, isolation, the block mask and the
+untagged bitmap apply to routed copies exactly as to bridged ones. Bit 62 is carried into the
+output word unchanged, and routed copies take the same rates, latency and port timing.
+
+From revision 1.2 on, the replication engine must clear bit 62 on every bridged copy. A bridged
+copy with bit 62 set would be sent back out of its source port.
 
 
 Tables
@@ -318,6 +354,9 @@ A descriptor on lane 0 with bit 63 set is a configuration packet.
      - ignored
    * - 31:0
      - write data (opcodes 0, 2, 4 and 6), ignored otherwise
+
+Bit 62 of a configuration packet is the top bit of its opcode, not the routed flag, and its answer
+is not filtered.
 
 Opcodes
 ~~~~~~~
@@ -495,13 +534,23 @@ The configuration flag on lanes 1 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On lanes 1 to 3, bit 63 is metadata. A copy with bit 63 set is looked up like any other, and its
-output word carries bit 63 set with its bitmaps. It is not answered and changes no table.
+output word carries bit 63 set with its bitmaps. It is not answered and changes no table. Bit 62
+keeps its meaning there, so from revision 1.2 on a descriptor with bits 63 and 62 set on lane 1, 2
+or 3 is a routed lookup.
 
 Opcodes 6 and 7 in release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the layouts of release 1.0 (r10 and e01), opcodes 6 and 7 are reserved. They change nothing and
 are answered with value 0. They are handled one at a time and hold lane 0 like any other packet.
+
+Routed copies before revision 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of release 1.0 and revision 1.1 (r10, e01, e02, e03 and g03) carry bit 62 as metadata
+and otherwise ignore it. They remove the source port from a routed copy as from any other, so a
+routed copy never goes back out of the port it came in on. A chip that sends routed copies to a g03
+part therefore loses the hairpin copies.
 
 out_ready held low
 ~~~~~~~~~~~~~~~~~~

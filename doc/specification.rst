@@ -4,9 +4,9 @@ Kempten-EPF specification
 Kempten-EPF is the egress port filter of one egress pipe of a 51.2 Tb/s switch, which holds sixteen
 of them. Four lanes each hand in one replicated copy a cycle as a 64-bit descriptor. For each copy
 the block reads the VLAN entry from one of eight banks, reads the split-horizon bitmap of the copy's
-group, applies the isolation mask of its group, removes the source port and removes the ports of the
-block mask. The copy leaves on the output lane of the same number, in arrival order, with its egress
-and untagged bitmaps.
+group, applies the isolation mask of its group, removes the source port unless the copy is routed,
+and removes the ports of the block mask. The copy leaves on the output lane of the same number, in
+arrival order, with its egress and untagged bitmaps.
 
 The block is flat, on ASAP7, and runs at 1.125 GHz (889 ps) at SS, 0.63 V and 100 °C. It holds about
 51,000 standard cells and 12 SRAM macros. You find the ports, formats, configuration packets and
@@ -18,9 +18,10 @@ that gave it. Runs s16 to s32 are the trial syntheses of ``runs/synth_depth.rst`
 and c01 to r10 the layout runs of ``runs/runs.csv``, and +test names a testbench run. A figure
 without a run is a target or a planning estimate.
 
-This document describes revision 1.1, which adds the block mask to release 1.0 (see `Revision
-1.1`_). The figures measured so far come from the layouts of release 1.0. Revision 1.1 also has a
-speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_).
+This document describes revision 1.2, in which a routed copy can leave on the port it came in on
+(see `Revision 1.2`_). Revision 1.1 added the block mask to release 1.0 (see `Revision 1.1`_) and
+has a speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_). The figures measured
+so far come from the layouts of release 1.0, unless a section names a later run.
 
 RTL freeze
 ----------
@@ -298,8 +299,8 @@ estimates.
      - VDD 1.86%, VSS 1.76%
      - ``make signoff-figures``
    * - SRAM power in the analysis
-     - 6.67 mW for each 256x256, within 1 mW
-     - 6.98 to 7.14 mW
+     - at least 6.67 mW for each 256x256 and 1.67 mW for each 256x32
+     - 256x256 6.98 to 7.14 mW, 256x32 3.50 to 3.55 mW
      - ``make signoff-figures``
    * - Throughput
      - at least 3.5 copies a cycle
@@ -315,14 +316,272 @@ estimates.
      - sign-off goals and frozen, floorplan check against e02's DEF
 
 
+Revision 1.2
+------------
+
+Revision 1.2 lets a routed copy leave on the port it came in on. The chip's multicast routing hands
+the block routed copies, which leave in another VLAN and can go back out of their source port, so
+source suppression must not drop them. The replication engine marks a routed copy by setting bit 62
+of its lookup descriptor (metadata bit 33), which revision 1.1 carries as metadata and otherwise
+ignores. From revision 1.2 on, the block removes the source port only from copies whose bit 62 is
+clear, and the replication engine must clear bit 62 on every bridged copy.
+
+Bit 62 is still carried unchanged into the output word. A configuration packet (lane 0 with bit 63
+set) keeps bits 62:60 as its opcode, and its answer is not filtered. On lanes 1 to 3 bit 63 is not
+decoded, so a descriptor with bits 63 and 62 set there is a routed lookup. Split horizon, isolation,
+the block mask, the untagged bitmap, the port timing, the rates and the latency are those of revision
+1.1. The formula and the descriptor are given in the interface (Kempten-EPF interface, Lookup
+descriptor and Routed copies). In the RTL the change is confined to the egress unit's source-port
+term, and the reference model and the bench follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 18 12 28
+
+   * - Layout
+     - Built as
+     - Pipe clock
+     - Revision
+     - Spare cells
+   * - e02
+     - functional ECO on e01
+     - 1.125 GHz (889 ps)
+     - 1.1
+     - none
+   * - e03
+     - spare-cell ECO on e02's routed database
+     - 1.125 GHz (889 ps)
+     - 1.1
+     - 120 clusters
+   * - m01
+     - metal-only ECO on e03
+     - 1.125 GHz (889 ps)
+     - 1.2
+     - e03's, less those the change uses
+   * - g03
+     - new layout from the RTL copy
+     - 1.25 GHz (800 ps)
+     - 1.1
+     - none
+
+e03 adds a generic reserve of spare cells to e02 and keeps the function of revision 1.1. m01 makes
+revision 1.2 on e03 by changing metal only, and it replaces e02 as the hand-off layout at 1.125 GHz,
+so the committed views in ``views/`` become m01's. The 1.25 GHz grade g03 stays at revision 1.1 and
+has no spares. It suppresses a routed copy on its source port like any other copy, so a chip that
+sends routed copies to a g03 part loses the hairpin copies.
+
+Metal-only rule
+~~~~~~~~~~~~~~~
+
+m01 has the same cells in the same places as e03, fill included, so the change costs only the masks
+of M1 to M4 and V0 to V3. Only the changed nets are routed, and the wiring of every other net is
+held. A gate that the change replaces stays in place, disconnected with its inputs tied, and becomes
+a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - In m01
+   * - Cells (masters, places and orientations)
+     - as in e03
+   * - Fill cells
+     - as in e03
+   * - Power grid
+     - as in e03
+   * - Clock nets
+     - as in e03
+   * - M5 to M9 and V4 to V9
+     - as in e03
+   * - M1 to M4 and V0 to V3
+     - may change, on the changed nets only
+
+The change
+~~~~~~~~~~
+
+The change gates each lane's source-port decode with the routed flag. It uses spares of that lane's
+egress clusters and one inverter or buffer of the lane's own ``retire_desc_q[62]``, so no flag net
+runs from one lane to another. The cut is chosen by timing on e03's extracted database, with the
+spares where they stand, before anything is routed. A cut on the decode input with the most slack is
+preferred, because m01 cannot add, move or resize a cell to win time back. If three attempts
+miss timing, the change falls back to a base-layer ECO on e03, and the miss is listed.
+
+In e03's netlist, each lane's five source-port flip-flops feed 29 to 34 gates that depend on the
+port alone, and 32 decode gates (OA211) join these lines to the other egress terms, one gate for
+each port. Every decode gate takes one line of ``source_port[4]`` (descriptor bit 16), the bit or its
+inverse, and sees a mismatch when that line is 1. Forcing both lines to 1 for a routed copy
+therefore clears the source port for every port, so the cut is two nets a lane, each into 16 decode
+gates. ``scripts/metal_eco_patch`` finds this by query: it works out each pure line's function over
+the 32 port values, tries each bit's lines and the set of all decode inputs (18 to 22 nets a lane),
+and keeps the cut with fewest gated nets. Each gated net is driven by an LVT NAND2x2 spare of the
+lane's egress clusters, from the line's inverse and from a spare BUFx2 on the QN output of the
+lane's ``retire_desc_q[62]``, which is the inverse of the flag, so the gate gives the line OR the
+flag. The change uses 12 spares (two NAND2x2 and one BUFx2 a lane) and replaces no gate.
+
+The decode inputs of bit 4 are far from the worst paths: on e03's extracted wires the worst setup
+path through them had 333.5 ps of slack in the flow's timing, against 119.9 ps for the worst path
+of the block there, and after the change the worst path through the new gates has 312.8 ps. Sign-off run met1 gives +39.5 ps at SS for m01, against e03's +39.7 ps, and its worst path,
+from lane 1's isolation group to untagged bit 126, does not pass through the new gates.
+
+Spare cells
+~~~~~~~~~~~
+
+e03's spares stand in clusters of 16 spare cells and two ties. The cells are the kit's
+``*_ASAP7_75t_R`` (RVT) and ``*_ASAP7_75t_L`` (LVT) cells. The kit's cell abstracts give the areas
+and its TT Liberty the leakage, each cell's leakage_power without a state condition, in the
+library's unit of 1 pW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 20 22
+
+   * - Cell
+     - Threshold
+     - In a cluster
+     - Area each (µm²)
+     - Leakage each at TT (pW)
+   * - NAND2x1
+     - RVT
+     - 2
+     - 0.0875
+     - 91.2
+   * - NOR2x1
+     - RVT
+     - 2
+     - 0.0875
+     - 82.1
+   * - INVx1
+     - RVT
+     - 2
+     - 0.0437
+     - 51.2
+   * - BUFx2
+     - RVT
+     - 1
+     - 0.0729
+     - 136.4
+   * - AND2x2
+     - RVT
+     - 1
+     - 0.0875
+     - 149.8
+   * - OR2x2
+     - RVT
+     - 1
+     - 0.0875
+     - 150.2
+   * - AOI22x1
+     - RVT
+     - 1
+     - 0.1458
+     - 176.3
+   * - OAI22x1
+     - RVT
+     - 1
+     - 0.1458
+     - 175.9
+   * - XOR2x1
+     - RVT
+     - 1
+     - 0.1750
+     - 232.1
+   * - NAND2x2
+     - LVT
+     - 1
+     - 0.1458
+     - 1,705.1
+   * - NOR2x2
+     - LVT
+     - 1
+     - 0.1458
+     - 1,613.5
+   * - INVx2
+     - LVT
+     - 1
+     - 0.0583
+     - 1,006.2
+   * - SDFHx1 (scan flip-flop)
+     - RVT
+     - 1
+     - 0.3645
+     - 270.6
+   * - TIELOx1, TIEHIx1
+     - RVT
+     - 1 each
+     - 0.0437
+     - 1.7, 0.9
+
+The LVT gates at x2 drive serve a change on a path with little slack. Each unit instance gets one
+cluster for about every 600 of its instances, and at least one. The block has 27 unit instances:
+the ingress, replay queue, reorder buffer and egress of each lane, the eight banks, the scheduler,
+the read crossbar and the configuration unit. On e02's 60,752 cells that belong to a unit this
+gives 102 clusters.
+
+A unit instance's clusters go into free sites among its own cells, spread over the area those cells
+cover. The netlist is flat, so each unit's cells are found by query, from its register names and
+their connectivity. Every standard cell must lie within 25 µm of a cluster, and clusters are added
+where one does not. On e02 the reach added 18, for 120 clusters, 1,920 spares and 240 ties (3.4%
+of e02's 63,638 instances), and the farthest cell lies 23.3 µm from a cluster. Every spare input is tied to its cluster's tie-low cell, and the outputs are
+left open. Each spare flip-flop's clock pin is tied low as well, so the clock tree gains no sink.
+
+Spares and ties are marked dont_touch and named ``spare_<unit>_<k>_<role>``, with the unit
+instance, the cluster's number k within it and the cell's role in the cluster. They are left out of
+the scan chains and of timing repair. Sign-off counts an added flip-flop as a change to the frozen
+clock tree even with its clock tied, so e03's ``[frozen]`` table excepts the spare flip-flops, with
+the reason. The insertion removes fill only where a cluster goes and moves
+or removes no start cell. The tie nets are routed with the wiring of every other net held, and the
+fill and the GDS are then made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One cluster
+     - 120 clusters
+   * - Cells
+     - 18
+     - 2,160
+   * - Area
+     - 1.954 µm² (134 sites)
+     - 234.5 µm²
+   * - Leakage at TT
+     - 6.07 nW
+     - 0.728 µW
+
+The three LVT gates draw 4.32 nW of a cluster's 6.07 nW. The core is 306.018 × 203.04 µm
+(62,134 µm²), and e02 fills 54.89% of it, fill cells aside, which leaves 28,029 µm² free. The
+clusters take 0.84% of that free area and raise the utilization by 0.38 points, to about 55.27%.
+Sign-off's power run of e03 (run spr1) gives the cell area as 234.4 µm² more than e02's, and the
+spares 5.30 µW of leakage in its power corner, 0.91% of the 580.5 µW that e03's standard cells
+leak there.
+
+The floorplan check gains rules for the spares: the mix of each cluster, the clusters of each unit
+instance, every spare input tied, no spare in a scan chain and the 25 µm distance. The scan shift
+and capture checks and the chain rule leave the ``spare_*`` cells out and report how many they
+left out.
+
+Testbench
+~~~~~~~~~
+
+The release 1.0 bench puts the lane number in metadata bits 33:32 (descriptor bits 62:61), so lanes
+2 and 3 would carry only routed copies and lanes 0 and 1 none. The revision 1.2 bench moves the lane
+tag out of bit 62 (to metadata bits 32:31, descriptor bits 61:60), and a new run (``+test=routed``)
+sets and clears bit 62 at random on every lane. Two faults are planted, one lane exempt from source
+suppression regardless of the flag and lanes 1 to 3 ignoring it, and the routed run must catch each.
+Sign-off allows twelve bench runs, so one run holds the two block mask tests in turn
+(``+test=block +then=block_order``).
+
+
 Function
 --------
 
 For each copy the block computes an egress bitmap from the VLAN entry's membership and spanning-tree
 states, the split-horizon entry of the copy's group, the isolation mask of its group, its source
-port and the block mask, and an untagged bitmap from the entry's untagged field and the egress
-bitmap. The formula, the formats and the VLAN entry layout are given in ``doc/interface.rst``. The
-tables are held as follows.
+port and routed flag and the block mask, and an untagged bitmap from the entry's untagged field and
+the egress bitmap. The formula, the formats and the VLAN entry layout are given in
+``doc/interface.rst``. The tables are held as follows.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,10 @@ Record                      Subject
 ``g125.rst``                the 1.25 GHz grade's runs g01 to g03, their clock, drop and hold
                             census, and its whole sign-off run g03
 ``release_1.2.rst``         the run of make signoff from a clean clone that made release 1.2
+``revision_1_2.rst``        the spare cells of e03 and the metal-only change m01 of revision
+                            1.2, with their whole sign-off runs spr1 and met1
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,
-                            epf-ir), blk1 (e02, epf-block) and g03 (the grade, epf-g125),
-                            written by ``signoff run --record``
+                            epf-ir), blk1 (e02, epf-block), spr1 (e03, epf-spare), met1 (m01,
+                            epf-metal) and g03 (the grade, epf-g125), written by
+                            ``signoff run --record``
 ==========================  ======================================================

@@ -103,6 +103,26 @@ sign-off run g03 passed with ``--record``:
    SIGNOFF PASS epf-g125: 31 passed; not applicable: antenna, levels, record
    figures: power_mw=111.36 period_ns=0.8 setup_slack_ns=0.052692 hold_slack_ns=0.007737
 
+
+The grade's clock and ECO scripts
+---------------------------------
+
+``flow/g125/cts.tcl`` and ``flow/g125/eco.tcl`` are copies of ``flow/cts.tcl`` and
+``flow/eco.tcl``. Besides the title line and the path to ``corners.tcl``, one folder up, the clock
+script adds one step, "Spread the pad chains at the core edges" (``spread_pad_chains``). It runs
+after the first balancing of the branches and again after the second ("Balance again once the pads
+are legal"), each time before ``detailed_placement``, and sets every chain of two or more pads whose
+branch input lies within 12 um of the top or bottom core edge out 1.5 um apart, away from the edge.
+The ECO script adds the procedure ``arrival_range`` after ``mean_arrival``, and its rebalancing
+rounds use it: a branch also loses pads when its latest register is later than 344 ps at SS, the
+late tolerance is 6 ps instead of the fixed 12 ps, the pads to remove are rounded up instead of to
+the nearest, four rounds are allowed instead of three, and each round's line reports the latest
+register. The values come from ``flow/g125/config.mk``.
+
+The base scripts must stay byte for byte as released, so that r10, e01 and e02 rebuild byte for
+byte, and nothing ties the copies to them. A fix to the part that a copy shares with its base
+script must therefore be made in both.
+
 Before and after
 ----------------
 

@@ -27,3 +27,5 @@ e02,block_eco,16,51041,63638,27.9,0.0,12.8,0,0,62134,54.89,1.55,1.36,block_eco.r
 g01,final,16,50980,64987,33.4,0.0,10.2,0,0,62134,55.02,1.34,1.49,g125.rst,1.25 GHz grade at 800 ps from the revision 1.1 RTL: rail-end M5 straps and every pad chain spread; latest register 349.4 ps; SIGNOFF all but record (run g01)
 g02,final,16,50980,62744,43.1,0.0,10.1,0,0,62134,,,,g125.rst,trial on g01: M6 straps at the core edges and only edge pad chains spread; latest register 353.7 ps fails the clock report; three variants of the rebalancing and tree also failed
 g03,final,16,50980,63273,47.3,0.0,10.1,0,0,62134,54.85,1.49,1.41,g125.rst,g02 with the grade's routed rebalancing (6 ps tolerance and a 344 ps bound on the latest register); latest register 342.3 ps; SIGNOFF PASS (run g03); the grade's hand-off layout
+e03,spare_eco,16,51041,65798,39.7,0.0,10.2,0,0,62134,55.27,1.55,1.36,revision_1_2.rst,120 spare clusters (1920 spares and 240 ties) on e02 in fill among each unit's cells; only the tie nets routed with every other net held; slacks from sign-off; SIGNOFF PASS (run spr1)
+m01,metal_eco,16,51229,65798,39.5,0.0,10.2,0,0,62134,55.27,1.56,1.36,revision_1_2.rst,revision 1.2 as a metal-only ECO on e03: 12 spares gate each lane's bit-4 decode lines with the routed flag; 35 nets rerouted on M2 to M4 and nothing from M5 up changed; slacks from sign-off; SIGNOFF PASS (run met1); hand-off layout
