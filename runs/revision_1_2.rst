@@ -2,9 +2,10 @@ Spare cells (e03) and revision 1.2 (m01)
 ========================================
 
 e03 is e02 with a generic reserve of spare cells, and m01 makes revision 1.2 on e03 by changing
-metal only. Both were built by ``make spare-eco`` and ``make metal-eco`` from commit ``eda1bdc``
-(the layout scripts of ``36188a7`` with the layer values of ``d7276c0``) and judged by their own
-configurations: run spr1 (``signoff/epf_spare.toml``) and run met1 (``signoff/epf_metal.toml``).
+metal only. Both were built by ``make spare-eco`` and ``make metal-eco`` with the scripts of commit
+``d7276c0`` and judged by their own configurations of that commit: run spr1
+(``signoff/epf_spare.toml``) and run met1 (``signoff/epf_metal.toml``). The later commit ``36cf124``
+changed only the failing case of the wiring comparison.
 
 Spare plan on e02
 -----------------
