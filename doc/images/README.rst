@@ -19,3 +19,6 @@ Generated files, committed as made and not edited:
   1.25 GHz grade's run g03, made at commit ``6999c68``, with its LVT and SLVT cells in red.
 - ``ir_margin_map_g125.png``: ``make signoff-figures`` on the whole sign-off run g03 of the grade,
   as above, with the SRAM power taken at 1.25 GHz.
+- ``layout_m01.png``: ``make metal-eco`` (``scripts/block_picture.py``) from the DEF of the
+  metal-only ECO m01, made with the scripts of commit ``d7276c0`` (run met1), with the 1,908
+  unused spare cells in red and the 12 that revision 1.2 uses in blue; the ties are not drawn.
