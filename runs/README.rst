@@ -35,6 +35,7 @@ Record                      Subject
 ``g125.rst``                the 1.25 GHz grade's runs g01 to g03, their clock, drop and hold
                             census, and its whole sign-off run g03
 ``release_1.2.rst``         the run of make signoff from a clean clone that made release 1.2
+``release_1.3.rst``         the run of make signoff from a clean clone that made release 1.3
 ``revision_1_2.rst``        the spare cells of e03 and the metal-only change m01 of revision
                             1.2, with their whole sign-off runs spr1 and met1
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,

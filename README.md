@@ -20,10 +20,10 @@ banks stand in two rows around the central channel. The routing, clock and drop 
 
 ## Status
 
-**Release 1.3 is not yet declared.** The run that would make it, `make final` and `make signoff`
-in a clean clone of commit `36cf124`, was started and had not finished when this README was
-written; until it passes, release 1.2 (commit `f1ee7b9`, `runs/release_1.2.rst`) is the last
-release. Releases 1.0 and 1.1 are commits `dfff5ad` and `5d60377`.
+**Release 1.3 is signed off: `make signoff` in a clean clone of commit `36cf124` gives SIGNOFF
+PASS on r10, e01, e02, e03 and, with the release bars, on the 1.125 GHz hand-off m01 and the
+1.25 GHz grade g03, and every own check passes on all six** (`runs/release_1.3.rst`). Releases
+1.0, 1.1 and 1.2 are commits `dfff5ad`, `5d60377` and `f1ee7b9`.
 
 Revision 1.2 lets a routed copy (descriptor bit 62 set) leave on the port it came in on
 (`doc/interface.rst`). It is the patch `eco/routed_copy.patch`, applied after
@@ -86,8 +86,8 @@ layout. e03's figures, all equal to e02's within the run's noise, are in `runs/r
 | Scan | 16 chains, every flop's capture checked | 913 to 915 flops, 14,620 flops predicted, 120 spare flops on no chain | 913 to 915 flops, 14,620 flops predicted | `make scan-sim-final` | met |
 | Routing | no overflow, no violation | none | none | sign-off routing | met |
 | Metal-only change | no cell added, moved or resized; nothing from M5 up changed | 0, 0, 0; 35 nets rerouted on M1 to M4 | (no spares) | sign-off frozen and goals, `make metal-compare` | met |
-| Sign-off command | SIGNOFF PASS | met1 (without the release bars) | g03 | `signoff run` | met |
-| Release | `make signoff` from a clean checkout, all six configurations | running on `36cf124` | PASS in release 1.2 | `runs/release_1.2.rst` | open |
+| Sign-off command | SIGNOFF PASS | met1, and with the release bars in release 1.3 | g03, and with the release bars in release 1.3 | `signoff run` | met |
+| Release | `make signoff` from a clean checkout, all six configurations | PASS | PASS | `runs/release_1.3.rst` | met |
 
 ## Using the repository
 
@@ -118,9 +118,9 @@ sign-off run on the same machine.
 | `make signoff` | r10, e01, e02, e03, m01 and the grade rebuilt and judged whole, each with the own checks (`make own-checks`); m01 and the grade with the release bars |
 
 `build/` holds every result, and a stage reruns only when the content of an input changes.
-In the release 1.2 run, on 15 cores, `make final` took 1.8 minutes from an empty build folder and
-`make signoff` 130 minutes, about 25 to 30 of them for each of the four whole sign-off runs; the
-whole runs of e03 and m01 took about 30 minutes each. Take these as a rough guide.
+In the release 1.3 run, on 15 cores, `make final` took 2.8 minutes from an empty build folder and
+`make signoff` 242 minutes, about 25 to 35 of them for each of the six whole sign-off runs with its
+own checks. Take these as a rough guide.
 
 ## Tools
 
