@@ -453,6 +453,9 @@ include mk/block.mk
 include mk/spare.mk
 include mk/metal.mk
 
+# Timing as sign-off times it
+include mk/timing.mk
+
 # Speed grade 1.25 GHz
 include mk/g125.mk
 

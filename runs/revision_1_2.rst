@@ -164,29 +164,35 @@ timing allowed it, so the first attempt stood and no other was needed.
 m01: timing before and after routing
 ------------------------------------
 
-``flow/metal_eco.tcl`` timed e03 on its extracted wires before the edits and the patched netlist
-on placement estimates with the spares where they stand (the changed nets have no wires then).
-These are the flow's own timing, in which e03's worst setup path has 119.9 ps, not sign-off's.
+``flow/metal_eco.tcl`` timed e03 before the edits and the patched netlist on placement estimates
+with the spares where they stand (the changed nets have no wires then), in the flow's own mode
+with both corners in one session.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Setup, worst path through the gated decode inputs
+   * - Setup on placement estimates
      - Before (e03)
      - After (m01)
-   * - Extracted wires
-     - 333.5 ps
-     - 312.8 ps (through the new gates)
-   * - Placement estimates, whole block
-     - -69.4 ps worst
-     - -69.4 ps worst (total -1,951 to -1,963 ps)
+   * - Whole block, worst
+     - -69.4 ps
+     - -69.4 ps (total -1,951 to -1,963 ps)
 
-The estimates read about 190 ps worse than the extracted wires everywhere, and the worst path
-through the new gates there was -9.4 ps (lane 3's flag to out_data_q[120]), 60 ps better than the
-block's worst under the same estimates. The routed layout confirms it: the bit-4 lines and the flag
-are far from the critical paths, and sign-off's worst path (lane 1's iso_group bit 1 to the untagged
-bit 126, through the isolation mask) moved from +39.7 to +39.5 ps.
+The worst path through the new gates under the estimates was -9.4 ps (lane 3's flag to
+out_data_q[120]), 60 ps better than the block's worst under the same estimates.
+
+The routed m01 was timed afterwards as sign-off times it, with ``make eco-sta``, which agrees with
+sign-off run met_slack within 2 ps at every endpoint (record Timing correlation with sign-off,
+section Paths through the revision 1.2 gates). The worst setup path through the new gates at SS in
+func has 56.4 ps, from lane 1's flag register retire_desc_q[62] through its flag buffer and the
+NAND2 of routed_gate_1_1 to out_data_q[123], 17 ps more than the block's worst. That is sign-off's
+worst path (lane 1's iso_group bit 1 to the untagged bit 126, through the isolation mask), which
+passes none of the new gates and moved from +39.7 to +39.5 ps. Hold through the new gates at FF is
+at least 129.6 ps, and in shift, on scan_clk, their setup exceeds 9 ns and their hold is as in
+func. The extracted-wire figures that this section first gave (333.5 ps on e03 and 312.8 ps
+through the new gates on m01, with e03's worst at 119.9 ps) came from a timer that saw none of the
+extracted wires, and they are withdrawn.
 
 m01: routing
 ------------
@@ -267,6 +273,6 @@ four-state check, the floorplan check with the 12 used spares exempt from the ti
 report, the hold census beside e02's, the drop figures, the wiring comparison with e03 and its
 failing case (one M5 segment moved), and the proof of m01's netlist against the revision 1.2 RTL.
 
-Not checked: the extracted timing of the paths through the new gates was read from the flow's own
-timing, not from a sign-off report, which lists only the worst paths. The mutant check on the
+The paths through the new gates were timed after these runs with ``make eco-sta``, as sign-off
+times them, and checked against sign-off run met_slack. The mutant check on the
 revision 1.2 copy left the two reorder-buffer survivors of release 1.0 and no other.
