@@ -1179,7 +1179,11 @@ is read or not.
 
 The 256x32 is left at its Liberty's 3.0 mW, 1.5 mW above its specified power, as a known
 conservatism. The virus reads four banks a cycle, so charging all eight banks as if read every cycle
-is conservative too.
+is conservative too. ``make signoff-figures`` takes each 256x256's figure in the sign-off power run
+plus the added power, and requires it to lie between the specified power and 1 mW above it. The
+1 mW is that check's own bound. It fails a power run that charges the clock pin or the added power
+twice, which lands about 3 mW above, and passes the 0.26 to 0.47 mW that leakage and the data pins
+add to the clock pin's charge in runs met1 and g03.
 
 The virus load is taken at 130 mW, which is about 2 W/mm², 206 mA a rail and 11 mW a bump. The kit
 records 1.3% for 4 mW a bump, so this grid needs wide M8 and M9 straps. The estimate at placement
