@@ -26,20 +26,19 @@ all: place
 
 # Content stamps
 # A stage reruns when the content of an input file or the value of a setting changes, not its date:
-# each stamp is rewritten only when the sum or value it holds differs.
+# each stamp is rewritten only when the sum or value it holds differs. The new sum is written under
+# a name of its own, since the sign-off runs two make processes side by side.
 STAMPS := $(BUILD)/stamps
 sums = $(addprefix $(STAMPS)/file/,$(addsuffix .sum,$(1)))
 values = $(addprefix $(STAMPS)/value/,$(addsuffix .value,$(1)))
 
 $(STAMPS)/file/%.sum: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $< | cut -d' ' -f1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/value/%.value: FORCE
 	@mkdir -p $(@D)
-	@echo '$($*)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; echo '$($*)' > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -254,11 +253,11 @@ $(BUILD)/layout.png $(BUILD)/layout_clock.png &: $(call sums,$(BUILD)/final.def 
 
 # Hand-off views
 # The views come from the database VIEW_SOURCE and the netlist and GDS beside it, into a folder
-# named after it; the hand-off database is the metal-only ECO's. Each corner's session extracts the
+# named after it; the hand-off database is the scan and hold recovery's (p01). Each corner's session extracts the
 # layout and writes that corner's Liberty from
 # the functional constraints without the input driving cells; the slow session writes the abstract
 # too. Each mode's constraints are written flat in a session of their own.
-VIEW_SOURCE ?= $(BUILD)/metal_eco.odb
+VIEW_SOURCE ?= $(BUILD)/recover_eco.odb
 VIEW_MODES := func shift
 view_layout = $(basename $(VIEW_SOURCE))
 HANDOFF = $(VIEWS)/$(notdir $(view_layout))
@@ -356,34 +355,61 @@ clock-report:
 # Whole sign-off
 # The base layout is rebuilt from the committed files where their inputs changed, judged whole in
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
-# that run's drop and judged whole by its own configuration. The block mask ECO of revision 1.1 is
-# made on the drop ECO's layout, the spare cells on the block mask ECO's, and revision 1.2 as a
-# metal-only change on the spare layout, whose hand-off views are built and judged with the
-# release bars. The 1.25 GHz grade is then built from its RTL copy and judged whole with the
-# release bars too. The own checks run on each layout. The target fails when a verdict is FAIL or
-# any own check fails; each own check runs whatever the others gave.
+# that run's drop, the block mask ECO of revision 1.1 on the drop ECO's layout, the spare cells on
+# the block mask ECO's, revision 1.2 as a metal-only change on the spare layout, and the scan and
+# hold recovery on that, whose hand-off views are built too. These five layouts are then judged
+# whole, SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the
+# release bars. The 1.25 GHz grade needs nothing of that chain, so it is built and judged with the
+# release bars beside the base layout's run. The own checks of each layout run one after another
+# once its run has ended, since they share the simulators' folders. The target fails when a verdict
+# is FAIL or any own check fails; each run and own check goes ahead whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
+SIGNOFF_PARALLEL := 3
+SIGNOFF_CORES := 5
+SIGNOFF_STATUS := $(LOGS)/signoff_status
 OWN_REPORTS = $(BUILD)/reports
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
               signoff-figures-bad
 
+# One configuration's run, its verdict's exit status kept for the summary
+SIGNOFF_RUNS := epf_ir:$(IR_SIGNOFF_OUT): epf_block:$(BLOCK_SIGNOFF_OUT): epf_spare:$(SPARE_SIGNOFF_OUT): \
+                epf_metal:$(METAL_SIGNOFF_OUT): epf_recover:$(RECOVER_SIGNOFF_OUT):--release
+SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(foreach run,$(SIGNOFF_RUNS),$(word 1,$(subst :, ,$(run)))))
+.PHONY: $(SIGNOFF_RUN_TARGETS)
+$(SIGNOFF_RUN_TARGETS): signoff-run-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@run='$(filter $*:%,$(SIGNOFF_RUNS))'; out=$$(echo "$$run" | cut -d: -f2); bars=$$(echo "$$run" | cut -d: -f3); \
+	  echo "signoff: $* started, log in $(LOGS)/signoff_$*.log"; \
+	  signoff run signoff/$*.toml $$bars -j $(SIGNOFF_CORES) --out $$out > $(LOGS)/signoff_$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/$*; tail -1 $(LOGS)/signoff_$*.log
+
 signoff: final
-	@status=0; signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
+	@mkdir -p $(LOGS); rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); status=0; \
+	  { $(MAKE) --no-print-directory g125 g125-views \
+	    && signoff run signoff/epf_g125.toml --release -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT); } \
+	    > $(LOGS)/signoff_epf_g125.log 2>&1 & \
+	  grade=$$!; \
+	  signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory ir-eco || exit 1; \
-	  signoff run signoff/epf_ir.toml --out $(IR_SIGNOFF_OUT) || status=$$?; \
-	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory block-rtl block-synth block-eco || exit 1; \
-	  signoff run signoff/epf_block.toml --out $(BLOCK_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory spare-eco || exit 1; \
+	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
+	  $(MAKE) --no-print-directory recover-eco || exit 1; \
+	  $(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/recover_eco.odb || exit 1; \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_RUN_TARGETS); \
+	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
 	    OWN_CHECKS="$(OWN_CHECKS) block-equivalence" || status=1; \
-	  $(MAKE) --no-print-directory spare-eco || exit 1; \
-	  $(MAKE) --no-print-directory spare-signoff || status=1; \
-	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
-	  $(MAKE) --no-print-directory metal-signoff || status=1; \
-	  $(MAKE) --no-print-directory g125 g125-views || exit 1; \
-	  signoff run signoff/epf_g125.toml --release --out $(G125_SIGNOFF_OUT) || status=$$?; \
+	  $(MAKE) --no-print-directory spare-own-checks || status=1; \
+	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
+	  $(MAKE) --no-print-directory recover-own-checks || status=1; \
+	  wait $$grade; echo $$? > $(SIGNOFF_STATUS)/epf_g125; \
+	  echo "signoff: the 1.25 GHz grade, log in $(LOGS)/signoff_epf_g125.log"; tail -40 $(LOGS)/signoff_epf_g125.log; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
+	  for run in $(foreach run,$(SIGNOFF_RUNS),$(word 1,$(subst :, ,$(run)))) epf_g125; do \
+	    code=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
+	    echo "signoff: $$run exit $$code"; [ "$$code" = 0 ] || status=1; done; \
 	  exit $$status
 
 own-checks:
@@ -480,8 +506,9 @@ include mk/block.mk
 include mk/spare.mk
 include mk/metal.mk
 
-# Timing as sign-off times it
+# Timing as sign-off times it, and the scan and hold recovery of layout p01
 include mk/timing.mk
+include mk/recover.mk
 
 # Speed grade 1.25 GHz
 include mk/g125.mk

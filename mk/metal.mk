@@ -127,10 +127,9 @@ METAL_OWN_MAKE = $(MAKE) --no-print-directory LAYOUT=$(BUILD)/metal_eco SIGNOFF_
 metal-own-checks: $(BUILD)/metal_eco.def $(BUILD)/metal_eco.v $(BUILD)/block_eco.v $(METAL_DIR)/used.txt
 	$(METAL_OWN_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) metal-compare metal-compare-bad metal-equivalence"
 
-# Whole sign-off of m01 with the release bars and its own checks
+# Whole sign-off of m01 and its own checks
 metal-signoff: metal-eco
-	$(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/metal_eco.odb
-	@status=0; signoff run signoff/epf_metal.toml --release --out $(METAL_SIGNOFF_OUT) || status=$$?; \
+	@status=0; signoff run signoff/epf_metal.toml --out $(METAL_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
 	  exit $$status
 

@@ -109,16 +109,6 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Hand-off views
-# The committed abstract and timing models must equal the ones just built from this layout.
-[[rebuilt]]
-committed = "views/epf.lef"
-built = "build/flow/views/metal_eco/epf.lef"
-
-[[rebuilt]]
-committed = "views/epf_*.lib"
-built = "build/flow/views/metal_eco/epf_*.lib"
-
 # Faults
 # Each plants a bug in the revision 1.2 copy under build/metal, which the bench reads.
 [[fault]]
