@@ -360,12 +360,14 @@ clock-report:
 # hold recovery on that, whose hand-off views are built too. These five layouts are then judged
 # whole, SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the
 # release bars. The 1.25 GHz grade needs nothing of that chain, so it is built and judged with the
-# release bars beside the base layout's run. The own checks of each layout run one after another
+# release bars beside the base layout's run, which takes SIGNOFF_BASE_CORES. A whole run on all 15
+# cores took up to 26 GB, about 2 GB a core, so the runs side by side share the cores. The own checks of each layout run one after another
 # once its run has ended, since they share the simulators' folders. The target fails when a verdict
 # is FAIL or any own check fails; each run and own check goes ahead whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
 SIGNOFF_PARALLEL := 3
 SIGNOFF_CORES := 5
+SIGNOFF_BASE_CORES := 10
 SIGNOFF_STATUS := $(LOGS)/signoff_status
 OWN_REPORTS = $(BUILD)/reports
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
@@ -389,7 +391,7 @@ signoff: final
 	    && signoff run signoff/epf_g125.toml --release -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT); } \
 	    > $(LOGS)/signoff_epf_g125.log 2>&1 & \
 	  grade=$$!; \
-	  signoff run signoff/epf.toml --out $(SIGNOFF_OUT) || status=$$?; \
+	  signoff run signoff/epf.toml -j $(SIGNOFF_BASE_CORES) --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory ir-eco || exit 1; \
 	  $(MAKE) --no-print-directory block-rtl block-synth block-eco || exit 1; \

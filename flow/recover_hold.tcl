@@ -112,7 +112,23 @@ foreach inst [$block getInsts] {
     incr filled
   }
 }
+
+# Join the supply pins of the new cells
+# A database read from DEF has no connection rules, so they are given again as the grid gives them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+if {$open_supply} {
+  error "recover_hold: $open_supply supply pins are still open"
+}
 check_placement -verbose
 puts "recover_hold: $filled fill cells added"
 
