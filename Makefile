@@ -361,7 +361,8 @@ clock-report:
 # whole, SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the
 # release bars. The 1.25 GHz grade needs nothing of that chain, so it is built and judged with the
 # release bars beside the base layout's run, which takes SIGNOFF_BASE_CORES. A whole run on all 15
-# cores took up to 26 GB, about 2 GB a core, so the runs side by side share the cores. The own checks of each layout run one after another
+# cores held 11 to 28 GB (run rec1), and for much of it only a few cores, so the runs side by side
+# share the cores. The own checks of each layout run one after another
 # once its run has ended, since they share the simulators' folders. The target fails when a verdict
 # is FAIL or any own check fails; each run and own check goes ahead whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf

@@ -96,6 +96,27 @@ epf-metal,setup_slack_ns,0.039546
 epf-metal,synth_cells,51229
 epf-metal,timed_endpoints,64272
 epf-metal,wire_length_um,808215
+epf-recover,bench_block_time_lane0,10
+epf-recover,bench_block_time_lane1,8
+epf-recover,bench_block_time_lane2,8
+epf-recover,bench_block_time_lane3,8
+epf-recover,bench_latency_cycles,7
+epf-recover,bench_throughput,3.987
+epf-recover,bench_virus_end_ns,4283.2
+epf-recover,bench_virus_start_ns,727.2
+epf-recover,cell_area_um2,10207.8
+epf-recover,core_area_um2,62133.9
+epf-recover,die_area_um2,64351.7
+epf-recover,excepted_endpoints,4
+epf-recover,exceptions,6
+epf-recover,hold_slack_ns,0.006476
+epf-recover,max_delays_ns,0.889
+epf-recover,period_ns,0.889
+epf-recover,power_mw,99.3587
+epf-recover,setup_slack_ns,0.043221
+epf-recover,synth_cells,51229
+epf-recover,timed_endpoints,64272
+epf-recover,wire_length_um,808914
 epf-spare,bench_block_time_lane0,10
 epf-spare,bench_block_time_lane1,8
 epf-spare,bench_block_time_lane2,8
