@@ -390,12 +390,16 @@ check or run that covers it, and gives a result only where that check has been r
        they stand, before any routing, and a cut on the decode input with the most slack is
        preferred. After three failed attempts the change falls back to a base-layer ECO on e03, and
        the miss is listed.
-     - The timing of the chosen cut on e03's extracted database, and sign-off timing of m01, func
-       at SS. The cut taken gates the lines of ``source_port[4]``, whose decode inputs had
-       333.5 ps of setup slack in the flow's timing of e03, with two LVT NAND2x2 spares a lane.
-       m01's sign-off run met1 gives +39.5 ps at SS against e03's +39.7 ps, and the worst path
-       (lane 1's isolation group to untagged bit 126) does not pass through the new gates. The
-       first attempt stood (``runs/revision_1_2.rst``).
+     - The timing of the chosen cut with the spares where they stand, and sign-off timing of m01,
+       func at SS. The cut taken gates the lines of ``source_port[4]`` with two LVT NAND2x2 spares
+       a lane. On placement estimates the worst path through the new gates had -9.4 ps against the
+       block's -69.4 ps. Timed on m01 as sign-off times it (``make eco-sta``), the worst path
+       through the new gates has +56.4 ps, 17 ps more than the block's worst. m01's sign-off run
+       met1 gives +39.5 ps at SS against e03's +39.7 ps, and the worst path (lane 1's isolation
+       group to untagged bit 126) does not pass through the new gates. The first attempt stood.
+       The 333.5 ps that this row first gave came from a timing that saw no wires and is withdrawn
+       (record Spare cells (e03) and revision 1.2 (m01), section m01: timing before and after
+       routing).
    * - R28
      - A spare count taken from the block's total alone, about 70 clusters, leaves cells 34 µm from
        the nearest spare, against the 25 µm that the spread rule allows. One inverter of bit 62
@@ -441,3 +445,87 @@ check or run that covers it, and gives a result only where that check has been r
        and in run met1 the routed run checked 340 to 455 hairpin copies and 144 to 335
        suppressions a lane. Both planted faults (lane 0 exempt, lanes 1 to 3 ignoring the flag)
        fail the routed run in sign-off's faults check (run met1).
+
+
+Scan and hold recovery review
+-----------------------------
+
+The plan of the scan and hold recovery p01, which restitches m01's scan chains and removes the hold
+buffers that no link needs, was checked against the requirements and the released design by working
+concrete cases through it. Rows R31 to R35 are its findings. Each was fixed in the plan before the
+layout was made, and R34 replaced a power target that the removal could not reach. The last column
+names the check or run that covers each row, and gives a result only where that check has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The ECO's timing was to time shift with scan_en at 1. The flow's timer passes no edge through
+       a clock gate whose test enable is held at 1, so the registers behind the 64 reorder-buffer
+       gates and the 8 RMW gates would be unclocked, and the SI links among them would go untimed
+       when their buffers are judged.
+     - high
+     - Shift is timed so that every flop that sign-off clocks is clocked. ``make eco-sta`` puts
+       scan_en's constant on the other loads of its tree and leaves the gates' SE pins free, and the
+       unclocked endpoints are counted and compared with sign-off's.
+     - ``make eco-sta`` and ``make timing-correlate`` on m01 against run met_slack: unclocked 0
+       against 0 in every session. The router there clocked the gated registers even with scan_en
+       held at the port, and the workaround was kept (record Timing correlation with sign-off,
+       section Shift mode and clock gates). On the restitched layout every session reports 0
+       unclocked endpoints (record Scan and hold recovery (p01), section Timing).
+   * - R32
+     - Every SI pin hangs on a functional QN net. A full restitch in clock-tree order would change
+       10,000 to 14,600 nets and could reroute the QN net that launches the worst path. No step
+       timed setup again after routing.
+     - high
+     - Only links that need delay are restitched, by local moves. The QN nets of the flops that
+       launch within 60 ps of the worst setup slack are held. The changed nets are routed with every
+       other net held, and setup at SS is timed on the extracted wires before sign-off.
+     - The restitch plan, which held the QN nets of 34 flops launching within 60 ps of 39.4 ps, and
+       the comparison of ``make recover-compare``, which found 2,125 listed nets changed, no other
+       net and no cell (record Scan and hold recovery (p01), sections The restitch and Routing).
+       Setup at SS on the restitched layout's extracted wires is +43.1 ps against m01's +39.4 ps
+       (section Timing), and sign-off run rec1 gives +43.2 ps.
+   * - R33
+     - Removal and repair had been decided on placement estimates before routing, which on m01 read
+       -69.4 ps of worst setup against sign-off's +39.5 ps. A link within one leaf has about 20 ps
+       of hold slack against the clock tree stage's margin of 10 ps, so an error of that size decides
+       each removal and each repair either way.
+     - medium
+     - Restitch and remove, route and extract, then judge each removal and repair hold on the
+       extracted timing. The repair's nets are routed and the layout is timed again.
+     - ``flow/recover_hold.tcl`` on the restitched layout's extraction: worst hold 6.4 ps at FF, no
+       endpoint under the 5 ps margin, no buffer added. It buffers each SI pin under the margin with
+       a BUFx2 of its own, up to three rounds, and calls the router's repair only for other
+       endpoints under the margin, since a trial on the attempt p01a that called it regardless
+       added 1,439 buffers (record Scan and hold recovery (p01), sections Attempt p01a and Hold
+       repair). The SI buffering has not yet had a pin to buffer.
+   * - R34
+     - The power target of 99.0 mW needed 0.28 µW from each of about 1,840 removed buffers. In the
+       virus workload most flops are idle, so the removal saves about 0.1 to 0.3 mW.
+     - medium
+     - Area recovery first. Power must not exceed m01's, and the saving is compared with the removed
+       buffers' share of m01's per-instance power.
+     - Sign-off power and the power goal of epf-recover, run rec1: 99.36 mW against
+       m01's 99.51 mW. The 1,947 removed buffers drew 0.158 mW of m01's per-instance power in m01's
+       power run met_power (record Scan and hold recovery (p01), section p01 against m01).
+   * - R35
+     - The clock script balances the flops at the chain ends as port registers, and each scan-out
+       gate is a start cell at its chain's last flop. New chain ends would be unbalanced port
+       registers, a link into an old padded end needs delay even within one leaf, and a chain made
+       only of reorder-buffer entries would end far from its gate.
+     - medium
+     - Every chain keeps m01's first and last flop and its own flops, and no link into or out of the
+       last flop is moved. A hop over 50 µm may take a repeater.
+     - The restitch plan and the scan chain order of p01: every chain starts and ends on m01's flops
+       and holds 913 to 915 flops, and no link made by a move is longer than 50 µm (the longest
+       48.2 µm), so none took a repeater. The clock report puts the port registers within 9.9 ps of
+       the mean at SS (m01 10.0 ps) and 13.2 ps at FF (13.1 ps), and the scan shift and capture
+       pass on all 16 chains (record Scan and hold recovery (p01), sections The restitch and p01
+       against m01).

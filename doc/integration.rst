@@ -11,9 +11,9 @@ Hand-off views
 --------------
 
 The block is handed off as two layouts with the same pins, pin order, outline and macros, one for
-each pipe clock (see `Pipe clock and revision`_). The layout for pipes at 1.125 GHz is m01, which
+each pipe clock (see `Pipe clock and revision`_). The layout for pipes at 1.125 GHz is p01, which
 carries revision 1.2. It was built on the drop ECO e01 (release 1.0, itself an ECO on the base
-layout r10) in three steps, each of which keeps the ports, pins, pin order, outline and placement
+layout r10) in four steps, each of which keeps the ports, pins, pin order, outline and placement
 of the layout it starts from:
 
 - e02 adds the block mask of revision 1.1 as a functional ECO, with its new cells in free rows.
@@ -21,31 +21,41 @@ of the layout it starts from:
 - m01 makes revision 1.2 on e03 in metal only. Its cells, fill, power grid, clock nets and layers
   from M5 up are e03's, and it differs from e03 only in the M1 to M4 and V0 to V3 wiring of the
   changed nets (Kempten-EPF specification, Revision 1.2).
+- p01 restitches m01's scan chains where a link needed hold delay and removes 1,947 hold buffers
+  that no link needs. Its other cells stand where m01's stand, and its function, clock tree, power
+  grid and spare cells are m01's (Kempten-EPF specification, Scan and hold recovery).
 
 The figures in these notes are e02's, from its whole sign-off run blk1 (SIGNOFF PASS, 31 checks),
 unless they name another layout. m01's timing, clock tree, drop, scan chains and hold buffers equal
 e02's within the run's noise (runs spr1 and met1, ``runs/revision_1_2.rst``): setup +39.5 ps at SS
 against +39.8 ps, hold +10.2 ps at FF, the same clock report (latest register 345.0 ps, mean 333.4
-ps, skew 21.5 ps at SS), VDD drop 1.56% against 1.55% and VSS 1.36%.
+ps, skew 21.5 ps at SS), VDD drop 1.56% against 1.55% and VSS 1.36%. p01's clock report is m01's
+within 0.2 ps, and its hold census counts 2,026 hold buffers against m01's 3,973. Its sign-off run
+rec1 gives setup +43.2 ps at SS, hold +6.5 ps at FF, a drop of
+1.55% on VDD and 1.36% on VSS, and 99.36 mW
+at the virus workload (record Scan and hold recovery (p01)).
 
-=================================  ===========================  ===========================
-Figure                             e02 (blk1)                   m01 (met1)
-=================================  ===========================  ===========================
-Cells added                        774, the block mask patch    0 (e03 added 2,160 spare
-                                   with its clock leaf and      cells and ties to e02)
+=================================  ===========================  ===========================  ===========================
+Figure                             e02 (blk1)                   m01 (met1)                   p01 (rec1)
+=================================  ===========================  ===========================  ===========================
+Cells added                        774, the block mask patch    0 (e03 added 2,160 spare     0, besides fill in the
+                                   with its clock leaf and      cells and ties to e02)       freed sites
                                    221 repair buffers
-Cells moved, removed, resized      0, 0, 0                      0, 0, 0
-Cells placed                       63,638                       65,798
-Nets routed again                  1,405                        35, on M1 to M4 only
-Router and DRC violations          0, 0                         0, 0
-=================================  ===========================  ===========================
+Cells moved, removed, resized      0, 0, 0                      0, 0, 0                      0, 1,947 hold buffers, 0
+Cells placed                       63,638                       65,798                       m01's less 1,947
+Nets routed again                  1,405                        35, on M1 to M4 only         2,125, on M2 to M7
+Router and DRC violations          0, 0                         0, 0                         0, 0
+=================================  ===========================  ===========================  ===========================
 
-Every view is built by ``make views`` from the hand-off layout's database. The abstract and the
-three timing models are also committed in ``views/`` at the top of the repository, so you can place
-the block and time the chip without building the layout. From revision 1.2 on the committed views
-are m01's, built from ``build/flow/metal_eco.odb`` into ``build/flow/views/metal_eco``, and run met1
-found them equal to a fresh build (4 of 4). The slow model's session reads setup +27.6 ps and hold
-+24.7 ps, against e02's +28.0 ps and +24.7 ps.
+Every view is built by ``make views`` from the hand-off layout's database. The abstract, the three
+timing models and the scan chain order are also committed in ``views/`` at the top of the
+repository, so you can place the block, time the chip and build its scan patterns without building
+the layout. The committed views are p01's, built from ``build/flow/recover_eco.odb`` into
+``build/flow/views/recover_eco``. p01 carries revision 1.2, as m01 does, with the same ports, pins,
+outline and port budgets, but its timing models are new, since its hold buffers and scan links
+changed, and so is its chain order (see `Test`_). Run rec1 compared the committed views with a fresh
+build (all five equal). The slow model's session reads setup +31.2 ps and hold +24.5 ps,
+against m01's +27.6 ps and +24.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +80,9 @@ found them equal to a fresh build (4 of 4). The slow model's session reads setup
    * - SDC (``epf_func.sdc``, ``epf_shift.sdc``)
      - the block's sign-off constraints of each mode, written flat, for timing the block alone
        with its netlist and SPEF
+   * - Scan chain order (``epf_scan_chains.txt``)
+     - the flops of each scan chain in shift order with their polarity, for the chip's scan patterns
+       (see `Test`_)
    * - IR report
      - ``make signoff-figures`` on the sign-off run: worst drop per rail, the drop map and each
        SRAM's power; sign-off's ``power/instances.tsv`` holds the power of every instance
@@ -94,10 +107,11 @@ scan budgets count from the clock pin of one register near the tree's mean arriv
 which the files name as a fixed reference pin.
 
 To rebuild the views after a change to the layout, run ``make views`` and then
-``make views-commit``, which copies the abstract and the three Liberty files to ``views/``. Commit
-them with the change. Each committed file's first line names the database it was built from. When
-sign-off checks the committed views, the abstract must equal the one just built, comment lines
-included, and the Liberty figures must agree within 1% or 0.5 ps. To build the views from another
+``make views-commit``, which copies the abstract, the three Liberty files and the chain order to
+``views/``. Commit them with the change. Each committed file's first line names the database or
+netlist it was built from. When sign-off checks the committed views, the abstract must equal the one
+just built, comment lines included, the Liberty figures must agree within 1% or 0.5 ps, and the
+chain order is compared with the one just built as well. To build the views from another
 saved database, set ``VIEW_SOURCE`` (for example ``make views VIEW_SOURCE=build/flow/NAME.odb``).
 The netlist and GDS are then taken from ``NAME.v`` and ``NAME.gds`` beside it, and the views go to
 ``build/flow/views/NAME``. ``make views`` took about four minutes for e02 on 8 threads, beside other runs.
@@ -119,22 +133,24 @@ the views of the layout that matches your pipe's clock, and note which revision 
      - Spare cells
      - Committed views
    * - 1.125 GHz (889 ps)
-     - m01
+     - p01
      - 1.2
-     - about 105 clusters, from e03
-     - ``views/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``)
+     - 120 clusters from e03, 12 cells used by revision 1.2
+     - ``views/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``,
+       ``epf_scan_chains.txt``)
    * - 1.25 GHz (800 ps)
      - g03
      - 1.1
      - none
-     - ``views/g125/``, the same four files
+     - ``views/g125/`` (``epf.lef`` and the three Liberty files)
 
-Only m01 lets a routed copy leave on its source port (see `Routed copies`_). The 1.25 GHz layout
-g03 is a speed grade of revision 1.1, a layout of its own built from the RTL. Its pins, pin order
-and abstract outline equal those of e02 and m01, and its macros stand where theirs stand, so it
-takes the same slot without a change to the chip's floorplan or bump map. Its Liberty models are
+Only the revision 1.2 layouts m01 and p01 let a routed copy leave on its source port (see `Routed
+copies`_). The 1.25 GHz layout g03 is a speed grade of revision 1.1, a layout of its own built from
+the RTL. Its pins, pin order and abstract outline equal those of e02, m01 and p01, and its macros
+stand where theirs stand, so it takes the same slot without a change to the chip's floorplan or
+bump map. Its Liberty models are
 its own, with arcs and setup and hold times from the grade's layout and clk at 800 ps. Do not time
-a 1.25 GHz pipe with m01's models. ``make g125-views`` builds the grade's full set of
+a 1.25 GHz pipe with p01's models. ``make g125-views`` builds the grade's full set of
 views into ``build/g125/flow/views/final``, and ``make g125-views-commit`` copies the abstract and
 the three Liberty files to ``views/g125/``.
 
@@ -199,6 +215,10 @@ Mean insertion                      333.4 ps
 Skew                                21.5 ps   19.7 ps   23.7 ps
 Port registers from the mean        10.1 ps   7.2 ps    13.1 ps
 ==================================  ========  ========  ========
+
+The recovery p01 holds m01's clock nets as they are. Its report reads within 0.2 ps of m01's, with
+345.2 ps at the latest register, 333.5 ps mean insertion and 21.7 ps of skew at SS, and its port
+registers within 9.9 ps of the mean at SS and 13.2 ps at FF.
 
 The 32 mask flip-flops have a leaf buffer of their own, driven from the east register tap's net
 one level above the other leaves.
@@ -266,14 +286,101 @@ Test
      - scan_clk
 
 The block has 16 scan chains, from scan_in[k] to scan_out[k], which together hold every flip-flop
-of the block except the spares. In e02, and so in e03 and m01, they hold 913 to 915 flip-flops
-each, two of them mask flip-flops (911 to 913 in e01). The spare flip-flops of e03 and m01, one in
-each cluster, are on no chain, and their inputs and clock pins are tied low. The scan flip-flops
+of the block except the spares. In e02, and so in e03, m01 and p01, they hold 913 to 915 flip-flops
+each, two of them mask flip-flops (911 to 913 in e01). The spare flip-flops, one in each cluster of
+e03, m01 and p01, are on no chain, and their inputs and clock pins are tied low. The scan flip-flops
 have a QN output only, so each cell inverts, and a chain of odd length delivers its input inverted.
-In e02 these are chains 0, 1, 3, 6, 9 and 12, as in e01. Each chain ends in an AND gate with
-test_mode, so scan_out is 0 while test_mode is 0. Take the lengths and order of the chains from the
-final netlist.
-test_mode and scan_en are static in each mode. Apply a reset after each change of test_mode.
+These are chains 0, 1, 3, 6, 9 and 12, as in e01. Each chain ends in an AND gate with test_mode, so
+scan_out is 0 while test_mode is 0. test_mode and scan_en are static in each mode. Apply a reset
+after each change of test_mode.
+
+p01 keeps each chain's flops, first flop and last flop, but reorders the flops within chains 0 to 13
+(Kempten-EPF specification, Scan and hold recovery). Patterns made for m01 or an earlier layout
+therefore load the wrong flops of p01. Build the chip's scan patterns from p01's chain order, which
+is committed as ``views/epf_scan_chains.txt``.
+
+``make views`` writes that file from the hand-off netlist with ``scripts/scan_chains order``. The
+script traces each chain back from scan_out, through buffers, inverters and the test_mode gate, to
+scan_in, and writes nothing when a chain breaks, forks or misses a scan flop. The first line names
+the generator and the netlist (``# Generated by make views from build/flow/recover_eco.v with
+scripts/scan_chains order``), and two more comment lines give the format. Each chain then has a
+chain line, followed by a flop line for each of its flops from scan_in to scan_out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Line
+     - Fields, separated by spaces
+     - Example
+   * - chain
+     - chain number, scan_in port, scan_out port, number of flops, polarity of scan_out
+     - ``chain 0 scan_in[0] scan_out[0] 913 inverted``
+   * - flop
+     - chain number, position from 0 at scan_in, instance name, polarity of the flop
+     - ``flop 0 1 lane[0].u_ingress.desc_q[41]$_DFFE_PP_ inverted``
+
+The polarity is ``inverted`` where the flop, or scan_out on a chain line, holds the complement of
+the bit shifted in at scan_in, and ``true`` where it holds the bit itself. In p01 the first flop of
+every chain is ``true``, and the polarity alternates from flop to flop. The instance names are those
+of the netlist ``epf.v`` without Verilog's escape character. p01's chains hold the following
+numbers of flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Flops
+     - scan_out
+   * - 0
+     - 913
+     - inverted
+   * - 1
+     - 915
+     - inverted
+   * - 2
+     - 914
+     - true
+   * - 3
+     - 913
+     - inverted
+   * - 4
+     - 914
+     - true
+   * - 5
+     - 914
+     - true
+   * - 6
+     - 913
+     - inverted
+   * - 7
+     - 914
+     - true
+   * - 8
+     - 914
+     - true
+   * - 9
+     - 913
+     - inverted
+   * - 10
+     - 914
+     - true
+   * - 11
+     - 914
+     - true
+   * - 12
+     - 913
+     - inverted
+   * - 13
+     - 914
+     - true
+   * - 14
+     - 914
+     - true
+   * - 15
+     - 914
+     - true
 
 
 Reset
@@ -312,7 +419,7 @@ these rules:
 Blocking a failed port
 ----------------------
 
-From revision 1.1 on (layouts e02, e03, m01 and g03) the egress queue manager stops all traffic to
+From revision 1.1 on (layouts e02, e03, m01, p01 and g03) the egress queue manager stops all traffic to
 a port whose link has failed with one configuration packet. A block write (opcode 6) loads the
 block mask, and each set bit p removes port p from the egress and untagged bitmaps of every copy on
 every lane. A block read (opcode 7) answers with the mask. Answers are not masked. The mask is zero
@@ -335,14 +442,14 @@ Routed copies
 
 The chip's multicast routing sends the block routed copies, which leave in another VLAN and can go
 back out of the port they came in on. The replication engine marks a routed copy by setting bit 62
-of its descriptor. On m01 (revision 1.2) the block then keeps the source port in the copy's egress
+of its descriptor. On m01 and p01 (revision 1.2) the block then keeps the source port in the copy's egress
 bitmap, and split horizon, isolation and the block mask apply as to any other copy. Bit 62 leaves
 unchanged in the output word. On lane 0 a descriptor with bit 63 set is still a configuration
 packet, whose bits 62:60 are its opcode. Lanes 1 to 3 do not decode bit 63, so a descriptor with
 bits 63 and 62 set there is a routed lookup. Follow these rules:
 
-- Clear bit 62 on every bridged copy. m01 would send a bridged copy with bit 62 set back out of its
-  source port.
+- Clear bit 62 on every bridged copy. m01 and p01 would send a bridged copy with bit 62 set back out
+  of its source port.
 - Do not count on hairpin copies in a 1.25 GHz pipe. g03 carries revision 1.1 and suppresses a
   routed copy on its source port like any other copy, so the routed copies that should leave
   through their source port are lost.

@@ -20,8 +20,10 @@ without a run is a target or a planning estimate.
 
 This document describes revision 1.2, in which a routed copy can leave on the port it came in on
 (see `Revision 1.2`_). Revision 1.1 added the block mask to release 1.0 (see `Revision 1.1`_) and
-has a speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_). The figures measured
-so far come from the layouts of release 1.0, unless a section names a later run.
+has a speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_). The 1.125 GHz
+hand-off layout p01 carries revision 1.2 with its scan chains restitched and most scan hold buffers
+removed (see `Scan and hold recovery`_). The figures measured so far come from the layouts of
+release 1.0, unless a section names a later run.
 
 RTL freeze
 ----------
@@ -358,6 +360,11 @@ term, and the reference model and the bench follow it.
      - 1.125 GHz (889 ps)
      - 1.2
      - e03's, less those the change uses
+   * - p01
+     - scan and hold recovery on m01
+     - 1.125 GHz (889 ps)
+     - 1.2
+     - m01's
    * - g03
      - new layout from the RTL copy
      - 1.25 GHz (800 ps)
@@ -365,9 +372,11 @@ term, and the reference model and the bench follow it.
      - none
 
 e03 adds a generic reserve of spare cells to e02 and keeps the function of revision 1.1. m01 makes
-revision 1.2 on e03 by changing metal only, and it replaces e02 as the hand-off layout at 1.125 GHz,
-so the committed views in ``views/`` become m01's. The 1.25 GHz grade g03 stays at revision 1.1 and
-has no spares. It suppresses a routed copy on its source port like any other copy, so a chip that
+revision 1.2 on e03 by changing metal only, and it replaced e02 as the hand-off layout at 1.125 GHz
+in release 1.3. p01 restitches m01's scan chains and removes hold buffers without changing the
+function, and it replaces m01 as the hand-off layout from release 1.4, so the committed views in
+``views/`` are p01's (see `Scan and hold recovery`_). The 1.25 GHz grade g03 stays at revision 1.1
+and has no spares. It suppresses a routed copy on its source port like any other copy, so a chip that
 sends routed copies to a g03 part loses the hairpin copies.
 
 Metal-only rule
@@ -419,10 +428,17 @@ lane's egress clusters, from the line's inverse and from a spare BUFx2 on the QN
 lane's ``retire_desc_q[62]``, which is the inverse of the flag, so the gate gives the line OR the
 flag. The change uses 12 spares (two NAND2x2 and one BUFx2 a lane) and replaces no gate.
 
-The decode inputs of bit 4 are far from the worst paths: on e03's extracted wires the worst setup
-path through them had 333.5 ps of slack in the flow's timing, against 119.9 ps for the worst path
-of the block there, and after the change the worst path through the new gates has 312.8 ps. Sign-off run met1 gives +39.5 ps at SS for m01, against e03's +39.7 ps, and its worst path,
-from lane 1's isolation group to untagged bit 126, does not pass through the new gates.
+The decode inputs of bit 4 are far from the worst paths. On placement estimates, with the spares
+where they stand, the worst path through the new gates had -9.4 ps against -69.4 ps for the whole
+block. Timed on m01 as sign-off times it (``make eco-sta``, within 2 ps of sign-off run met_slack
+at every endpoint), the worst setup path through the new gates has 56.4 ps at SS in func, from lane
+1's flag register through its flag buffer and ``routed_gate_1_1`` to ``out_data_q[123]``. That is
+17 ps more than the block's worst path. Sign-off run met1 gives +39.5 ps at SS for m01, against
+e03's +39.7 ps, and its worst path, from lane 1's isolation group to untagged bit 126, does not pass
+through the new gates. The figures that this section gave before (333.5 ps through the decode
+inputs on e03, 312.8 ps through the new gates on m01 and 119.9 ps for e03's worst path) came from a
+timing that saw no wires, and they are withdrawn (record Spare cells (e03) and revision 1.2 (m01),
+section m01: timing before and after routing).
 
 Spare cells
 ~~~~~~~~~~~
@@ -572,6 +588,222 @@ sets and clears bit 62 at random on every lane. Two faults are planted, one lane
 suppression regardless of the flag and lanes 1 to 3 ignoring it, and the routed run must catch each.
 Sign-off allows twelve bench runs, so one run holds the two block mask tests in turn
 (``+test=block +then=block_order``).
+
+
+Scan and hold recovery
+----------------------
+
+Layout p01 is an ECO on m01 that restitches the scan links that need hold delay and removes the hold
+buffers that no link needs any longer. It is an area recovery first. The function, the revision 1.2
+RTL, the clock tree, the macros, the pins, the power grid and the spare cells are those of m01, and
+the grade g03 is not changed. The layout p01 is not the earlier placement run of the same name.
+
+Hold buffers on the scan links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+m01 carries 3,973 hold buffers, and the hold census finds 2,138 of them on scan SI pins. The chains
+were stitched in slices from west to east after the first global placement, before the clock tree
+existed (see `Test`_). Two flops that follow each other in a chain therefore often hang on clock
+branches that part near the trunk. At FF the 5% OCV on the clock path that they do not share, the
+8 ps hold uncertainty and the repair's margin then ask for delay on the link between them. A link
+whose flops hang on one leaf has about 20 ps of hold slack of its own at FF.
+
+A link runs from a flop's QN output, through any buffers, to the SI pin of the next flop or to the
+chain's scan-out gate. The table splits m01's 14,620 links by the clock path that their two flops
+share. A hold buffer counts here only where it serves that link alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Flops share their clock down to
+     - Links without hold buffers
+     - Links with hold buffers
+   * - the same leaf
+     - 6,002
+     - 0
+   * - the leaf's parent
+     - 1,845
+     - 0
+   * - a branch above the parent
+     - 4,725
+     - 2,032
+   * - (link from a chain's last flop to its scan-out gate)
+     - 16
+     - 0
+
+Every hold buffer that serves a single link therefore sits on a link whose flops part above the
+leaf's parent. The 2,032 buffered links carry 2,091 hold buffers of their own. Timed in shift at FF
+as sign-off times it, a link of m01 without hold buffers keeps at least 13 ps of hold slack at any
+skew. Its slack is about 27 ps at zero skew (median) and falls by about 1 ps for each ps of skew.
+Skew here is the late clock arrival at the capture less the early arrival at the launch, less the
+reconvergence credit of their shared path. Most buffered links have 8 to 18 ps of skew. Their
+buffers were placed by the clock tree stage's repair with a 10 ps margin on placement estimates, and
+nothing took them out after routing.
+
+Restitch rule
+~~~~~~~~~~~~~
+
+A link's slack without its buffers is its SI hold slack at FF in shift less the delay of its hold
+buffers, which is the early arrival at the last buffer's output less the early arrival at the
+launch's QN, both at FF. A link needs delay where that slack is under 6 ps, which is the base
+flow's hold margin of 5 ps on extracted wires plus a guard of 1 ps. The guard is kept because the
+plan derives the slack from arrivals instead of timing the link without its buffers. That
+derivation errs on the safe side. On the attempt p01a, built with a guard of 3 ps, 99% of m01's
+2,032 buffered links read at least 0.4 ps more than the plan's figure, with a median of 2.1 ps more
+(record Scan and hold recovery (p01), section Attempt p01a). On m01, 274 of the 2,032 buffered
+links need delay.
+
+``scripts/restitch_plan`` treats the links of each chain as follows:
+
+- A buffered link that does not need delay keeps its two flops and loses its hold buffers.
+- A link that needs delay is mended by a move. The segment that the link enters, up to 40 flops
+  long and ending at a flop whose outgoing link may change, is taken out and inserted into a link
+  whose launch lies in the same 15 µm grid square as the segment's first flop or in one of the eight
+  around it. The flop before the segment then links to the flop after it.
+- Each of the three links that a move makes must join flops that share the clock down to a leaf or
+  the leaf's parent, with no exception, and no such hop may be longer than 50 µm, so no new link
+  needs a repeater.
+- A new link counts as needing delay where its predicted slack is under 6 ps. The predicted slack
+  is the launch's room (the slack without buffers of its old link plus that link's skew) less the
+  new link's skew.
+- A move is taken only when it leaves fewer links in the chain that need delay. Among such moves the
+  plan takes the one that mends most, then the one that changes fewest QN nets, then the one that
+  adds least wire, in up to four passes over the chain.
+- A link that needs delay and finds no move keeps its hold buffers.
+
+Some links and flops are held as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Held
+     - Reason
+   * - The first and the last flop of each chain, and the links into and out of the last flop
+     - The clock script balances the chain ends as port registers, and each scan-out gate is a start
+       cell beside its chain's last flop. A new end would be an unbalanced port register, and a link
+       into a padded old end needs delay even within one leaf.
+   * - The QN nets of the flops that launch within 60 ps of the worst setup slack at SS in func
+     - Every SI pin hangs on a functional QN net, and rerouting it moves the paths that the flop
+       launches. On m01 these are 34 flops, within 60 ps of 39.4 ps.
+   * - The link from a synchronizer's first stage to its second
+     - The second stage follows the first in its chain (see `Test`_).
+   * - A link whose buffer also drives other loads
+     - The buffer cannot be removed. m01 has 12 such buffered links.
+   * - The flops of each chain
+     - Each chain keeps its own flops, so the chains keep m01's lengths of 913 to 915 and their
+       balance. A chain made only of reorder-buffer entries would end far from its scan-out gate.
+   * - The spare flops
+     - They stay off the chains.
+
+Flow
+~~~~
+
+``make recover-eco`` builds p01 from m01's database in these steps:
+
+#. m01 is timed as sign-off times it (``make eco-sta``), and ``flow/clock_arrivals.tcl`` writes the
+   arrivals at FF of every clock pin, clock cell and buffer output and of every scan flop's QN, on
+   the same extraction.
+#. ``scripts/restitch_plan`` (``make recover-plan``) reads m01's DEF, the launch slacks at SS, the SI
+   hold slacks at FF and the arrivals. It writes the patch, the list of changed nets and a table of
+   every link.
+#. ``flow/recover_eco.tcl`` takes each changed link apart, removes its hold buffers with their nets
+   and joins each SI pin to the QN net of its new launch. It stops on an open SI pin and on a start
+   cell that moved or changed master.
+#. The changed nets are routed on M2 to M7 with the wiring of every other net held. The 12 nets of
+   the metal-only change that still have wiring above M4 are routed whole, which removes their loops
+   at the kept V4 vias.
+#. The restitched layout is extracted and timed as sign-off times it, setup at SS included.
+#. ``flow/recover_hold.tcl`` judges hold at FF on those extracted wires, with scan_en and test_mode
+   free so that both clocks reach every register. Each SI pin under the 5 ps margin takes a hold
+   buffer of its own (BUFx2, ``RECOVER_HOLD_CELL``), and the layout is timed again, up to three
+   rounds. The router's hold repair runs only for other endpoints under the margin, because it also
+   pads endpoints that already meet the margin. New buffers go into the sites of the removed
+   buffers, with every start cell locked. The freed sites are then filled, the new buffers' nets are
+   routed with every other net held, and the layout is finished. In p01 no endpoint fell under the
+   margin, so nothing was added.
+
+p01 is not a metal-only change. The removed buffers and the new fill change the base layers, and
+the rerouted nets change M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - In p01
+   * - Cells other than the removed hold buffers (masters, places and orientations)
+     - as in m01
+   * - Fill cells
+     - as in m01, with new fill in the sites of the removed buffers
+   * - Clock nets, power grid, macros, ports and pins
+     - as in m01
+   * - Spare cells
+     - as in m01
+   * - Signal wiring
+     - as in m01, except the changed nets, which are routed again on M2 to M7
+
+p01 is judged by its own sign-off configuration (``signoff/epf_recover.toml``, name epf-recover) on
+the revision 1.2 copy, its bench and its netlist. The ``[frozen]`` table takes m01's DEF as the start
+and keeps its ports, pins, pin order, outline and clock tree. The rebuilt views are the abstract, the
+three timing models and the scan chain order. A planted fault hangs the SI pin of the kept link
+that needs most delay directly on its launch's QN net, without its buffer, and sign-off's hold check
+must fail on it. ``make recover-own-checks`` runs m01's own checks on p01, with the hold census
+beside m01's, the proof against the revision 1.2 RTL (``make recover-equivalence``) and the
+comparison of the held wiring with the placed copy (``make recover-compare``).
+
+Targets of the recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits below hold for p01, besides the locked limits that every 1.125 GHz layout meets. The
+results are given in the record Scan and hold recovery (p01), section p01 against m01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Target
+     - Limit
+     - Judged by
+   * - Hold buffers on scan SI pins
+     - at most 300 (m01: 2,138)
+     - hold census beside m01's
+   * - Hold buffers in all
+     - at most 2,300 (m01: 3,973)
+     - hold census beside m01's
+   * - Standard-cell area
+     - m01's 10,351.2 µm² less the area of the removed buffers, plus that of any added cell
+     - sign-off power
+   * - Power at the virus workload, SS
+     - not above m01's 99.51 mW (run met1)
+     - sign-off power and goals
+   * - Start cells moved
+     - none
+     - sign-off goals, ``make recover-compare``
+   * - Clock insertion, skew and port registers
+     - equal to m01's (the clock nets are held)
+     - project clock report
+   * - Scan
+     - shift and capture of all 16 chains pass
+     - ``make scan-sim-final``
+   * - Static IR drop at virus power
+     - at most 1.6% per rail, the goal of the drop ECO e01
+     - sign-off ir and goals
+
+The SI limit follows from the 274 links that need delay. Left unmended they would keep about 280
+buffers (m01 has 2,091 on 2,032 links), and the census counts 47 more SI buffers than the plan does
+(2,138 against 2,091), since it also counts buffers that serve other loads. A limit of 300 therefore
+requires the moves to mend at least about 30 of those links. The total keeps the other classes at
+m01's figures: 3,973 less the 2,138 SI buffers, plus the 300 that may stay, gives 2,135. The other
+165 up to 2,300 are a reserve for the buffers that the hold repair may add on the extracted wires.
+
+Power is measured, not promised. Each removed buffer switches with the QN net of its link's launch,
+and in the virus workload a reorder-buffer entry is written once in 16 cycles while the RMW
+registers, masks and replay queues stay idle. The removal is expected to save about 0.1 to 0.3 mW.
+The saving is set against the removed buffers' share of m01's per-instance power, which is 0.158 mW
+in m01's sign-off power run met_power. The case against a target of 99.0 mW is row R34 of the
+design review (Kempten-EPF design review, Scan and hold recovery review).
 
 
 Function
@@ -1240,10 +1472,11 @@ cell). The kit's scan flip-flops have no asynchronous reset, so all resets in th
 synchronous. The flops are cut into sixteen slices of equal count from west to east, and each slice
 is stitched as one chain after the first global placement, running north and back south so that it
 starts and ends near its ports on the south edge. In run p07 the chains hold 911 to 913 flip-flops
-each. A synchronizer's second stage follows its first stage in the chain, so no chain ends on a first
-stage. Each chain's last flop drives its scan_out port through an AND gate with test_mode, so
-scan_out is 0 outside test mode and is known after reset, as the RTL's tied-low port is. scan_en has
-a separate buffer tree, built by the repair after placement.
+each. Layout p01 reorders flops within a chain where a link needs hold delay, and each chain keeps
+its own flops (see `Scan and hold recovery`_). A synchronizer's second stage follows its first stage
+in the chain, so no chain ends on a first stage. Each chain's last flop drives its scan_out port
+through an AND gate with test_mode, so scan_out is 0 outside test mode and is known after reset, as
+the RTL's tied-low port is. scan_en has a separate buffer tree, built by the repair after placement.
 
 .. list-table::
    :header-rows: 1

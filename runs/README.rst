@@ -38,6 +38,11 @@ Record                      Subject
 ``release_1.3.rst``         the run of make signoff from a clean clone that made release 1.3
 ``revision_1_2.rst``        the spare cells of e03 and the metal-only change m01 of revision
                             1.2, with their whole sign-off runs spr1 and met1
+``timing_correlation.rst``  timing m01 as sign-off times it, endpoint by endpoint against
+                            sign-off run met_slack, and why the flow's own timing differed
+``recover_p01.rst``         the scan and hold recovery p01 on m01: its plans, the attempt
+                            p01a with its sign-off trial rec_fault, the restitch, the hold
+                            buffers removed and its whole sign-off run rec1
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,
                             epf-ir), blk1 (e02, epf-block), spr1 (e03, epf-spare), met1 (m01,
                             epf-metal) and g03 (the grade, epf-g125), written by

@@ -284,7 +284,7 @@ hold paths start at ``retire_desc_q[16]`` (lane 2's first gate at ``[62]``) and 
 Not checked
 -----------
 
-``mk/timing.mk`` expects the router's timer setting in ``tools/sta_hook.tcl``, which is not yet
-committed. The runs here took it from ``build/flow/eco_sta/sta_hook.tcl``, which holds that one
-setting. The typical corner was compared in this run only, since the default sessions are SS and
-FF. Sign-off's pulse-width and minimum-period items were not compared.
+The runs here took the router's timer setting from ``build/flow/eco_sta/sta_hook.tcl``. It equals
+``tools/sta_hook.tcl``, which ``mk/timing.mk`` reads and which was committed afterwards in
+``7a0edb6``. The typical corner was compared in this run only, since the default sessions are SS
+and FF. Sign-off's pulse-width and minimum-period items were not compared.

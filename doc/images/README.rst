@@ -22,3 +22,7 @@ Generated files, committed as made and not edited:
 - ``layout_m01.png``: ``make metal-eco`` (``scripts/block_picture.py``) from the DEF of the
   metal-only ECO m01, made with the scripts of commit ``d7276c0`` (run met1), with the 1,908
   unused spare cells in red and the 12 that revision 1.2 uses in blue; the ties are not drawn.
+- ``layout_p01.png``: ``make recover-eco`` (``scripts/block_picture.py``) from the DEF of the scan
+  and hold recovery p01, made at commit ``7bd120a`` with the fill joined as in ``2ef146f``, with
+  the 2,113 flops whose SI link changed in blue and the 144 hold buffers that stay on chain links
+  in red.
