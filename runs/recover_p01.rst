@@ -292,6 +292,8 @@ Routing
 The 2,113 changed QN nets and the 12 nets of the metal-only change that kept wiring from M5 up were
 routed on M2 to M7 with every other net held. The 12 are routed whole here, so their loops at the
 kept V4 vias are gone (record Spare cells (e03) and revision 1.2 (m01), section m01: routing).
+Summed over the routed segments of the two DEFs, the 12 nets hold 732.8 µm of wire in m01 and
+483.1 µm in p01, 159.5 and 177.3 µm of it from M5 up.
 The comparison that ``make recover-compare`` runs was run on this build, from the restitched copy
 before routing to the routed DEF, and passed. The 964,305 components, the 823 pins and the special
 nets had no change, and of the 64,296 nets the 2,125 listed ones changed and no other. The table
@@ -509,7 +511,9 @@ differences are put down to the extraction of the rerouted neighbours.
      - 23.7, 13.1 ps
      - 23.8, 13.2 ps
 
-The clock-pin slew of p01 is 32.8 ps at TT. The own checks run so far on p01 passed. The scan shift
+The clock-pin slew of p01 is 32.8 ps at TT. ``make recover-own-checks`` passed on p01 after run rec1
+(scan shift and capture, four-state check, floorplan check, clock report, cell census, hold
+census beside m01's, drop figures and their failing case, wiring comparison, equivalence). The scan shift
 and capture simulation (``make scan-sim-final``) found 16 chains of 913 to 915 flops, each shifting
 as traced, and the capture of 14,620 of 14,620 flops matched the revision 1.2 RTL. The four-state
 check passed. The equivalence check proved p01's netlist equivalent to the revision 1.2 RTL, and the
@@ -554,8 +558,8 @@ buffers were never inserted, neither on p01 nor on p01a, since no endpoint fell 
 The new pairs' predicted slacks were not compared with the extracted ones link by link, and the
 guard's calibration rests on p01a's buffered links alone. The four pairs that kept hops over 50 µm
 (longest 73.4 µm) lost their buffers and have no repeater. Their timing passed, and their slew was
-left to sign-off. The wire length of the 12 nets routed whole was not measured apart, nor was the
-effect of the rerouted neighbours on the clock report. The restitched layout was timed at SS and
+left to sign-off. The effect of the rerouted neighbours on the clock report was not measured
+apart. The restitched layout was timed at SS and
 FF only, not at TT, and p01 was not timed again by ``make eco-sta`` after the fill. The fast
 model's session reads 5.0 ps of hold, at the repair's margin. That session leaves out the input
 driving cells, and its worst path was not traced.
