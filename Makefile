@@ -375,16 +375,22 @@ OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cel
               signoff-figures-bad
 
 # One configuration's run, its verdict's exit status kept for the summary
-SIGNOFF_RUNS := epf_ir:$(IR_SIGNOFF_OUT): epf_block:$(BLOCK_SIGNOFF_OUT): epf_spare:$(SPARE_SIGNOFF_OUT): \
-                epf_metal:$(METAL_SIGNOFF_OUT): epf_recover:$(RECOVER_SIGNOFF_OUT):--release
-SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(foreach run,$(SIGNOFF_RUNS),$(word 1,$(subst :, ,$(run)))))
+# The folders are looked up when the recipe runs, since the ECO includes below set them.
+SIGNOFF_RUN_NAMES := epf_ir epf_block epf_spare epf_metal epf_recover
+SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(SIGNOFF_RUN_NAMES))
+signoff_folder_epf_ir = $(IR_SIGNOFF_OUT)
+signoff_folder_epf_block = $(BLOCK_SIGNOFF_OUT)
+signoff_folder_epf_spare = $(SPARE_SIGNOFF_OUT)
+signoff_folder_epf_metal = $(METAL_SIGNOFF_OUT)
+signoff_folder_epf_recover = $(RECOVER_SIGNOFF_OUT)
+signoff_bars_epf_recover = --release
 .PHONY: $(SIGNOFF_RUN_TARGETS)
 $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS)
-	@run='$(filter $*:%,$(SIGNOFF_RUNS))'; out=$$(echo "$$run" | cut -d: -f2); bars=$$(echo "$$run" | cut -d: -f3); \
-	  echo "signoff: $* started, log in $(LOGS)/signoff_$*.log"; \
-	  signoff run signoff/$*.toml $$bars -j $(SIGNOFF_CORES) --out $$out > $(LOGS)/signoff_$*.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/$*; tail -1 $(LOGS)/signoff_$*.log
+	@test -n "$(signoff_folder_$*)" || { echo "signoff: no output folder for $*"; echo 2 > $(SIGNOFF_STATUS)/$*; exit 1; }
+	@echo "signoff: $* started, log in $(LOGS)/signoff_$*.log"
+	@signoff run signoff/$*.toml $(signoff_bars_$*) -j $(SIGNOFF_CORES) --out $(signoff_folder_$*) \
+	  > $(LOGS)/signoff_$*.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$*; tail -1 $(LOGS)/signoff_$*.log
 
 signoff: final
 	@mkdir -p $(LOGS); rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); status=0; \
@@ -400,7 +406,7 @@ signoff: final
 	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
 	  $(MAKE) --no-print-directory recover-eco || exit 1; \
 	  $(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/recover_eco.odb || exit 1; \
-	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_RUN_TARGETS); \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --keep-going $(SIGNOFF_RUN_TARGETS); \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
 	    OWN_CHECKS="$(OWN_CHECKS) block-equivalence" || status=1; \
@@ -410,7 +416,7 @@ signoff: final
 	  wait $$grade; echo $$? > $(SIGNOFF_STATUS)/epf_g125; \
 	  echo "signoff: the 1.25 GHz grade, log in $(LOGS)/signoff_epf_g125.log"; tail -40 $(LOGS)/signoff_epf_g125.log; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
-	  for run in $(foreach run,$(SIGNOFF_RUNS),$(word 1,$(subst :, ,$(run)))) epf_g125; do \
+	  for run in $(SIGNOFF_RUN_NAMES) epf_g125; do \
 	    code=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
 	    echo "signoff: $$run exit $$code"; [ "$$code" = 0 ] || status=1; done; \
 	  exit $$status
