@@ -28,9 +28,11 @@ PASS on r10, e01, e02, e03 and, with the release bars, on the 1.125 GHz hand-off
 
 **Release 1.4 is open.** It hands off p01, the scan and hold recovery of m01, which passed its own
 whole sign-off (run rec1, SIGNOFF PASS, 31 checks, without the release bars since `--record`
-excludes them) on the layout of commit `2ef146f`. The release run, `make signoff` in a clean clone
-of commit `14cf0cf` for all seven configurations, p01 and the grade with the release bars, had
-not ended when this was written.
+excludes them) on the layout of commit `2ef146f`. The first release run, `make signoff` in a clean
+clone of commit `14cf0cf`, passed the base layout r10 (30 checks) and rebuilt r10, e01, e02, e03,
+m01 and the grade byte for byte as the working tree's builds, but gave each of the five ECO
+layouts' runs an empty output folder, so none of them ran. Commit `4c6ff86` mends that, and the
+release run from a clean clone of it had not ended when this was written.
 
 Revision 1.2 lets a routed copy (descriptor bit 62 set) leave on the port it came in on
 (`doc/interface.rst`). It is the patch `eco/routed_copy.patch`, applied after
@@ -111,7 +113,7 @@ layout. m01's figures (run met1) are in `runs/revision_1_2.rst` and its target r
 | Start cells moved | none | 0 moved, 1,947 removed, clock tree unchanged | (not a target) | sign-off frozen and goals | met |
 | Clock report against m01 | insertion, skew and port registers equal m01's | within 0.2 ps of m01's (latest 345.2 against 345.0 ps, port registers 9.9 against 10.0 ps at SS); the clock wiring is unchanged, and the effect of the rerouted neighbours' extraction was not measured apart | (not a target) | own clock report | not equal, by 0.2 ps at most |
 | Sign-off command | SIGNOFF PASS | rec1 (31 checks) | g03, and with the release bars in release 1.3 | `signoff run` | met |
-| Release | `make signoff` from a clean checkout, all seven configurations | running at `14cf0cf` | running at `14cf0cf` | `make signoff` | open |
+| Release | `make signoff` from a clean checkout, all seven configurations | running at `4c6ff86` | running at `4c6ff86` | `make signoff` | open |
 
 ## Using the repository
 
