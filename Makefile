@@ -357,18 +357,19 @@ clock-report:
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
 # that run's drop, the block mask ECO of revision 1.1 on the drop ECO's layout, the spare cells on
 # the block mask ECO's, revision 1.2 as a metal-only change on the spare layout, and the scan and
-# hold recovery on that, whose hand-off views are built too. These five layouts are then judged
-# whole, SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the
-# release bars. The 1.25 GHz grade needs nothing of that chain, so it is built and judged with the
-# release bars beside the base layout's run, which takes SIGNOFF_BASE_CORES. A whole run on all 15
-# cores held 11 to 28 GB (run rec1), and for much of it only a few cores, so the runs side by side
-# share the cores. The own checks of each layout run one after another
-# once its run has ended, since they share the simulators' folders. The target fails when a verdict
-# is FAIL or any own check fails; each run and own check goes ahead whatever the others gave.
+# hold recovery on that, whose hand-off views are built too. The 1.25 GHz grade needs nothing of
+# that chain, so it is built and judged with the release bars beside the base layout's run, which
+# takes SIGNOFF_BASE_CORES. Once the grade's run has ended, the five ECO layouts are judged whole,
+# SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the release
+# bars. A whole run on all 15 cores held 11 to 28 GB (run rec1), and four runs side by side ran out
+# of the 48 GB, so no more than two run at a time. The own checks of each layout run one after
+# another once the runs have ended, since they share the simulators' folders. The target fails
+# when a verdict is FAIL or any own check fails; each run and own check goes ahead whatever the
+# others gave.
 SIGNOFF_OUT := build/signoff/epf
-SIGNOFF_PARALLEL := 3
-SIGNOFF_CORES := 5
-SIGNOFF_BASE_CORES := 10
+SIGNOFF_PARALLEL := 2
+SIGNOFF_CORES := 7
+SIGNOFF_BASE_CORES := 8
 SIGNOFF_STATUS := $(LOGS)/signoff_status
 OWN_REPORTS = $(BUILD)/reports
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
@@ -406,6 +407,8 @@ signoff: final
 	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
 	  $(MAKE) --no-print-directory recover-eco || exit 1; \
 	  $(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/recover_eco.odb || exit 1; \
+	  wait $$grade; echo $$? > $(SIGNOFF_STATUS)/epf_g125; \
+	  echo "signoff: the 1.25 GHz grade, log in $(LOGS)/signoff_epf_g125.log"; tail -40 $(LOGS)/signoff_epf_g125.log; \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --keep-going $(SIGNOFF_RUN_TARGETS); \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
@@ -413,8 +416,6 @@ signoff: final
 	  $(MAKE) --no-print-directory spare-own-checks || status=1; \
 	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
 	  $(MAKE) --no-print-directory recover-own-checks || status=1; \
-	  wait $$grade; echo $$? > $(SIGNOFF_STATUS)/epf_g125; \
-	  echo "signoff: the 1.25 GHz grade, log in $(LOGS)/signoff_epf_g125.log"; tail -40 $(LOGS)/signoff_epf_g125.log; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
 	  for run in $(SIGNOFF_RUN_NAMES) epf_g125; do \
 	    code=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
