@@ -357,19 +357,19 @@ clock-report:
 # both modes at every corner and by the project's own checks. The drop ECO is then made on it from
 # that run's drop, the block mask ECO of revision 1.1 on the drop ECO's layout, the spare cells on
 # the block mask ECO's, revision 1.2 as a metal-only change on the spare layout, and the scan and
-# hold recovery on that, whose hand-off views are built too. The 1.25 GHz grade needs nothing of
-# that chain, so it is built and judged with the release bars beside the base layout's run, which
-# takes SIGNOFF_BASE_CORES. Once the grade's run has ended, the five ECO layouts are judged whole,
-# SIGNOFF_PARALLEL runs side by side with SIGNOFF_CORES cores each, the recovery with the release
-# bars. A whole run on all 15 cores held 11 to 28 GB (run rec1), and four runs side by side ran out
-# of the 48 GB, so no more than two run at a time. The own checks of each layout run one after
-# another once the runs have ended, since they share the simulators' folders. The target fails
-# when a verdict is FAIL or any own check fails; each run and own check goes ahead whatever the
-# others gave.
+# hold recovery on that, whose hand-off views are built too. The 1.25 GHz grade is built beside that
+# chain, since it needs nothing of it. The five ECO layouts and the grade are then judged whole,
+# the recovery and the grade with the release bars, SIGNOFF_PARALLEL runs side by side with
+# SIGNOFF_CORES cores each. The grade's run waits for the chain, because it compares the grade's
+# floorplan with e02's. A whole run on all 15 cores held 11 to 28 GB (run rec1), each run's own
+# process about 10 GB of it, and four runs side by side ran out of the 48 GB, so no more than two
+# run at a time. The own checks of each layout run one after another once the runs have ended,
+# since they share the simulators' folders. The target fails when a verdict is FAIL or any own
+# check fails; each run and own check goes ahead whatever the others gave.
 SIGNOFF_OUT := build/signoff/epf
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 7
-SIGNOFF_BASE_CORES := 8
+SIGNOFF_BASE_CORES := 10
 SIGNOFF_STATUS := $(LOGS)/signoff_status
 OWN_REPORTS = $(BUILD)/reports
 OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
@@ -377,14 +377,16 @@ OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cel
 
 # One configuration's run, its verdict's exit status kept for the summary
 # The folders are looked up when the recipe runs, since the ECO includes below set them.
-SIGNOFF_RUN_NAMES := epf_ir epf_block epf_spare epf_metal epf_recover
+SIGNOFF_RUN_NAMES := epf_ir epf_block epf_spare epf_metal epf_recover epf_g125
 SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(SIGNOFF_RUN_NAMES))
 signoff_folder_epf_ir = $(IR_SIGNOFF_OUT)
 signoff_folder_epf_block = $(BLOCK_SIGNOFF_OUT)
 signoff_folder_epf_spare = $(SPARE_SIGNOFF_OUT)
 signoff_folder_epf_metal = $(METAL_SIGNOFF_OUT)
 signoff_folder_epf_recover = $(RECOVER_SIGNOFF_OUT)
+signoff_folder_epf_g125 = $(G125_SIGNOFF_OUT)
 signoff_bars_epf_recover = --release
+signoff_bars_epf_g125 = --release
 .PHONY: $(SIGNOFF_RUN_TARGETS)
 $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -395,9 +397,7 @@ $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 
 signoff: final
 	@mkdir -p $(LOGS); rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); status=0; \
-	  { $(MAKE) --no-print-directory g125 g125-views \
-	    && signoff run signoff/epf_g125.toml --release -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT); } \
-	    > $(LOGS)/signoff_epf_g125.log 2>&1 & \
+	  $(MAKE) --no-print-directory g125 g125-views > $(LOGS)/signoff_g125_build.log 2>&1 & \
 	  grade=$$!; \
 	  signoff run signoff/epf.toml -j $(SIGNOFF_BASE_CORES) --out $(SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
@@ -407,8 +407,7 @@ signoff: final
 	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
 	  $(MAKE) --no-print-directory recover-eco || exit 1; \
 	  $(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/recover_eco.odb || exit 1; \
-	  wait $$grade; echo $$? > $(SIGNOFF_STATUS)/epf_g125; \
-	  echo "signoff: the 1.25 GHz grade, log in $(LOGS)/signoff_epf_g125.log"; tail -40 $(LOGS)/signoff_epf_g125.log; \
+	  wait $$grade || { tail -20 $(LOGS)/signoff_g125_build.log; exit 1; }; \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --keep-going $(SIGNOFF_RUN_TARGETS); \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
@@ -417,7 +416,7 @@ signoff: final
 	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
 	  $(MAKE) --no-print-directory recover-own-checks || status=1; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
-	  for run in $(SIGNOFF_RUN_NAMES) epf_g125; do \
+	  for run in $(SIGNOFF_RUN_NAMES); do \
 	    code=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
 	    echo "signoff: $$run exit $$code"; [ "$$code" = 0 ] || status=1; done; \
 	  exit $$status
