@@ -36,6 +36,8 @@ Record                      Subject
                             census, and its whole sign-off run g03
 ``release_1.2.rst``         the run of make signoff from a clean clone that made release 1.2
 ``release_1.3.rst``         the run of make signoff from a clean clone that made release 1.3
+``release_1.4.rst``         the two release runs for 1.4 that failed, why, and p01's whole run
+                            rec2 with the release bars
 ``revision_1_2.rst``        the spare cells of e03 and the metal-only change m01 of revision
                             1.2, with their whole sign-off runs spr1 and met1
 ``timing_correlation.rst``  timing m01 as sign-off times it, endpoint by endpoint against
@@ -45,6 +47,7 @@ Record                      Subject
                             buffers removed and its whole sign-off run rec1
 ``signoff.csv``             the main figures of sign-off runs full6 (r10, epf), eco1 (e01,
                             epf-ir), blk1 (e02, epf-block), spr1 (e03, epf-spare), met1 (m01,
-                            epf-metal) and g03 (the grade, epf-g125), written by
+                            epf-metal), rec1 (p01, epf-recover) and g03 (the grade,
+                            epf-g125), written by
                             ``signoff run --record``
 ==========================  ======================================================

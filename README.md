@@ -27,12 +27,17 @@ PASS on r10, e01, e02, e03 and, with the release bars, on the 1.125 GHz hand-off
 1.0, 1.1 and 1.2 are commits `dfff5ad`, `5d60377` and `f1ee7b9`.
 
 **Release 1.4 is open.** It hands off p01, the scan and hold recovery of m01, which passed its own
-whole sign-off (run rec1, SIGNOFF PASS, 31 checks, without the release bars since `--record`
-excludes them) on the layout of commit `2ef146f`. The first release run, `make signoff` in a clean
-clone of commit `14cf0cf`, passed the base layout r10 (30 checks) and rebuilt r10, e01, e02, e03,
-m01 and the grade byte for byte as the working tree's builds, but gave each of the five ECO
-layouts' runs an empty output folder, so none of them ran. Commit `4c6ff86` mends that, and the
-release run from a clean clone of it had not ended when this was written.
+whole sign-off (run rec1, SIGNOFF PASS, 31 checks, with `--record`, which excludes the release
+bars) on the layout of commit `2ef146f`, and with the release bars in the working tree at commit `76ce2d3` (run rec2, SIGNOFF PASS, 32
+checks, nothing open, views rebuilt equal, the recovery's fault caught). Two release runs of `make signoff` from a
+clean clone (commits `14cf0cf` and `4c6ff86`) failed in the way the runs were set side by side and
+in the machine's memory and disk, not in a check of the design: the first gave the ECO layouts'
+runs no output folder, the second ran four whole sign-offs at once and ran out of memory and disk,
+and started the grade's run before e02's DEF that it compares with existed. In both, r10 passed
+(30 checks) and r10, e01, e02, e03, m01 and the grade rebuilt byte for byte as the working tree's
+builds, whose scripts are unchanged since release 1.3. Commit `76ce2d3` runs the grade with the
+ECO layouts, two runs at a time, about three and a half hours on 15 cores, which did not fit; the
+release run is the next step (`runs/release_1.4.rst`).
 
 Revision 1.2 lets a routed copy (descriptor bit 62 set) leave on the port it came in on
 (`doc/interface.rst`). It is the patch `eco/routed_copy.patch`, applied after
@@ -112,8 +117,8 @@ layout. m01's figures (run met1) are in `runs/revision_1_2.rst` and its target r
 | Power against m01 | not above m01's 99.51 mW | 99.36 mW, 0.15 mW less; the removed buffers drew 0.158 mW in m01 | (not a target) | sign-off power and goals | met |
 | Start cells moved | none | 0 moved, 1,947 removed, clock tree unchanged | (not a target) | sign-off frozen and goals | met |
 | Clock report against m01 | insertion, skew and port registers equal m01's | within 0.2 ps of m01's (latest 345.2 against 345.0 ps, port registers 9.9 against 10.0 ps at SS); the clock wiring is unchanged, and the effect of the rerouted neighbours' extraction was not measured apart | (not a target) | own clock report | not equal, by 0.2 ps at most |
-| Sign-off command | SIGNOFF PASS | rec1 (31 checks) | g03, and with the release bars in release 1.3 | `signoff run` | met |
-| Release | `make signoff` from a clean checkout, all seven configurations | running at `4c6ff86` | running at `4c6ff86` | `make signoff` | open |
+| Sign-off command | SIGNOFF PASS | rec1 (31 checks), and rec2 with the release bars (32 checks) | g03, and with the release bars in release 1.3 | `signoff run` | met |
+| Release | `make signoff` from a clean checkout, all seven configurations | not yet made | not yet made | `runs/release_1.4.rst` | open |
 
 ## Using the repository
 
@@ -126,7 +131,7 @@ RTL, and the bench on the revision 1.1 and 1.2 copies and, at 800 ps, on the gra
 through global placement, the floorplan and scan check, the grid drop estimate, the equivalence
 check of the placed netlist against the RTL and the early sign-off run; the scan shift, capture
 and four-state reset simulations; and the grade through placement with its early sign-off run and
-the floorplan and scan check. On a clean clone of commit `9c335cd` it took 16 minutes, beside a
+the floorplan and scan check. On a clean clone of commit `76ce2d3` it took 16 minutes, beside a
 sign-off run on the same machine.
 
 | Target | Result |
@@ -148,9 +153,10 @@ sign-off run on the same machine.
 
 `build/` holds every result, and a stage reruns only when the content of an input changes.
 In the release 1.3 run, on 15 cores, `make final` took 2.8 minutes from an empty build folder and
-`make signoff` 242 minutes for six configurations one after another. `make signoff` now runs the
-grade beside the base layout's run and the five ECO layouts' runs three at a time, with 5 cores
-each; p01's whole run alone took 48 minutes on 15 cores (run rec1), using 5.4 cores on average.
+`make signoff` 242 minutes for six configurations one after another. `make signoff` now builds the
+grade beside the 1.125 GHz chain and runs the five ECO layouts' and the grade's sign-offs two at a
+time, with 7 cores each; p01's whole run alone took 48 minutes on 15 cores (run rec1), using 5.4
+cores on average and up to 28 GB. A release run needs about 45 GB of free disk.
 Take these as a rough guide.
 
 ## Tools
