@@ -36,8 +36,9 @@ Record                      Subject
                             census, and its whole sign-off run g03
 ``release_1.2.rst``         the run of make signoff from a clean clone that made release 1.2
 ``release_1.3.rst``         the run of make signoff from a clean clone that made release 1.3
-``release_1.4.rst``         the two release runs for 1.4 that failed, why, and p01's whole run
-                            rec2 with the release bars
+``release_1.4.rst``         the run of make signoff from a clean clone that made release 1.4,
+                            the two earlier attempts that failed and why, and p01's whole
+                            run rec2 with the release bars
 ``revision_1_2.rst``        the spare cells of e03 and the metal-only change m01 of revision
                             1.2, with their whole sign-off runs spr1 and met1
 ``timing_correlation.rst``  timing m01 as sign-off times it, endpoint by endpoint against

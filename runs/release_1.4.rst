@@ -1,11 +1,53 @@
-Release 1.4 (open)
-==================
+Release 1.4
+===========
 
-Release 1.4 is to be one run of ``make signoff`` in a clean clone, with an empty build folder,
-that gives SIGNOFF PASS on r10, e01, e02, e03, m01, p01 and the grade g03, p01 and the grade with
-the release bars, and passes every own check. It has not been made yet. Two runs were started and
-both failed in the way ``make signoff`` ran the configurations side by side and in the machine's
-room, not in a check of the design.
+Release 1.4 is the run of ``make signoff`` in a clean clone of the repository at commit
+``3537ce5``, with an empty build folder: 195 minutes on 15 cores (10:47 to 14:01 UTC), the grade
+built beside the 1.125 GHz chain and the six later sign-offs run two at a time with 7 cores each.
+The later commits change records and documents only. Two earlier attempts, at ``14cf0cf`` and
+``4c6ff86``, failed in the way the runs were set side by side and in the machine's room, and are
+recorded below.
+
+.. code-block:: text
+
+   SIGNOFF PASS epf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: PASS
+   SIGNOFF PASS epf-ir: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS epf-block: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS epf-spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS epf-metal: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS epf-recover: 32 passed; not applicable: antenna, levels         (--release)
+   SIGNOFF PASS epf-g125: 32 passed; not applicable: antenna, levels            (--release)
+   own-checks: PASS                                  (e01, e02, e03, m01, p01, grade, in turn)
+   signoff: epf_ir exit 0 ... signoff: epf_g125 exit 0
+
+Each run's report gives the verdict PASS and no check left unrun; the two runs with the release
+bars report ``release: true``. The record check of every configuration compared its figures with
+``runs/signoff.csv`` and passed, so p01's figures equal those of run rec1 (setup +43.2 ps at SS,
+hold +6.5 ps at FF, 99.36 mW, 10,207.8 um2, drop 1.55%, 0 moved, 1,947 removed) and the grade's
+those of run g03. The rebuilt check of epf-recover found p01's views, the chain order among them,
+equal to the committed ones, and that of epf-g125 the grade's. The faults of epf-recover
+(the recovery's own restitch_buffer_removed and revision 1.2's routed_ignored_lanes and
+routed_lane_exempt) and the grade's
+g125_period_889 were caught.
+
+The clone rebuilt the final DEFs and netlists of r10, e01, e02, e03, m01, p01 and the grade byte
+for byte as the working tree's builds (``cmp`` on ``final``, ``ir_eco``, ``block_eco``,
+``spare_eco``, ``metal_eco`` and ``recover_eco``, ``.def`` and ``.v``, and on the grade's
+``final.def`` and ``final.v``): r10 to m01 and the grade from scripts unchanged since release
+1.3, and p01 as built at commit ``2ef146f`` and signed off in runs rec1 and rec2.
+
+The own checks passed on each layout. On p01: scan shift and capture of the 16 chains of 913 to
+915 flops, the capture of 14,620 of 14,620 flops predicted from the revision 1.2 RTL and 43,956
+scan_out bits checked, with the 120 spare flops on no chain; the four-state reset check; the
+floorplan check with the spare and chain rules; the clock report; the hold census beside m01's;
+the drop figures and their failing case; the wiring comparison with m01; and the proof of p01's
+netlist against the revision 1.2 RTL.
+
+Sampled every five minutes, the run held at most 37.6 GB of the machine's 48 GB (12:35 UTC, two
+sign-offs side by side) and at most 1.3 GB of swap (11:55 to 12:05, while the base layout's own
+checks and the chain's ECOs ran beside the grade's build). The clone's build folder took 50 GB of
+disk, the faults' copies included.
 
 First run, commit ``14cf0cf``
 -----------------------------
@@ -49,8 +91,9 @@ Commit ``e04e989`` started the ECO layouts' runs only once the grade's run had e
 exists, two runs at a time with 7 cores each. A release run needs about 45 GB of free disk for
 its build folder and the faults' copies, so earlier clones must be removed first.
 
-A run with two at a time is expected to take about three and a half hours, which did not fit the
-time left, so release 1.4 stays open. The released layouts and p01 are unchanged by both commits.
+A run with two at a time was expected to take about three and a half hours, which did not fit
+the time left of that session. The released layouts and p01 are unchanged by both commits. The
+third run, above, is the release.
 
 p01 with the release bars
 -------------------------
@@ -64,5 +107,5 @@ that commit ``2ef146f`` built, with the scripts of ``76ce2d3`` (run rec2, 45 min
    SIGNOFF PASS epf-recover: 32 passed; not applicable: antenna, levels
 
 Nothing was open, the committed views equalled the rebuilt ones, the record check passed against
-rec1's figures, and the fault restitch_buffer_removed failed hold as it must. This is not the
-release run, which must judge all seven configurations from one clean clone.
+rec1's figures, and the fault restitch_buffer_removed failed hold as it must. This was not the
+release run, which judged all seven configurations from one clean clone (above).

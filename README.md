@@ -21,23 +21,18 @@ pictures of m01 and the 1.25 GHz grade, are in `doc/images/` and `doc/ir_report.
 
 ## Status
 
-**Release 1.3 is signed off: `make signoff` in a clean clone of commit `36cf124` gives SIGNOFF
-PASS on r10, e01, e02, e03 and, with the release bars, on the 1.125 GHz hand-off m01 and the
-1.25 GHz grade g03, and every own check passes on all six** (`runs/release_1.3.rst`). Releases
-1.0, 1.1 and 1.2 are commits `dfff5ad`, `5d60377` and `f1ee7b9`.
-
-**Release 1.4 is open.** It hands off p01, the scan and hold recovery of m01, which passed its own
-whole sign-off (run rec1, SIGNOFF PASS, 31 checks, with `--record`, which excludes the release
-bars) on the layout of commit `2ef146f`, and with the release bars in the working tree at commit `76ce2d3` (run rec2, SIGNOFF PASS, 32
-checks, nothing open, views rebuilt equal, the recovery's fault caught). Two release runs of `make signoff` from a
-clean clone (commits `14cf0cf` and `4c6ff86`) failed in the way the runs were set side by side and
-in the machine's memory and disk, not in a check of the design: the first gave the ECO layouts'
-runs no output folder, the second ran four whole sign-offs at once and ran out of memory and disk,
-and started the grade's run before e02's DEF that it compares with existed. In both, r10 passed
-(30 checks) and r10, e01, e02, e03, m01 and the grade rebuilt byte for byte as the working tree's
-builds, whose scripts are unchanged since release 1.3. Commit `76ce2d3` runs the grade with the
-ECO layouts, two runs at a time, about three and a half hours on 15 cores, which did not fit; the
-release run is the next step (`runs/release_1.4.rst`).
+**Release 1.4 is signed off: `make signoff` in a clean clone of commit `3537ce5` gives SIGNOFF
+PASS on r10, e01, e02, e03, m01 and, with the release bars, on the 1.125 GHz hand-off p01 and the
+1.25 GHz grade g03, and every own check passes on all seven** (195 minutes on 15 cores,
+`runs/release_1.4.rst`). The clone rebuilt the final DEFs and netlists of all seven layouts byte
+for byte as the working tree's builds, and p01's and the grade's views equal the committed ones.
+p01, the scan and hold recovery of m01, replaces m01 as the 1.125 GHz hand-off; its figures are
+those of run rec1, which the release run's record check matched. Releases 1.0, 1.1, 1.2 and 1.3
+are commits `dfff5ad`, `5d60377`, `f1ee7b9` and `36cf124`. Two earlier attempts at release 1.4
+(commits `14cf0cf` and `4c6ff86`) failed in the way the runs were set side by side and in the
+machine's memory and disk, not in a check of the design; they are recorded with the release.
+Open: one target of the recovery, p01's clock report against m01's, is within 0.2 ps but not
+equal (targets table); the known limits below are not failed checks.
 
 Revision 1.2 lets a routed copy (descriptor bit 62 set) leave on the port it came in on
 (`doc/interface.rst`). It is the patch `eco/routed_copy.patch`, applied after
@@ -89,7 +84,8 @@ also on the revision 1.2 copy. Nothing stands in `signoff/pending`.
 
 Figures of p01 come from the layout of commit `2ef146f` and its whole sign-off run rec1, figures of
 the grade from commit `6999c68` and its whole sign-off run g03, each with the own checks on that
-layout. m01's figures (run met1) are in `runs/revision_1_2.rst` and its target rows in
+layout; the release 1.4 run at commit `3537ce5` rebuilt both layouts byte for byte and its record
+check matched these figures. m01's figures (run met1) are in `runs/revision_1_2.rst` and its target rows in
 `runs/recover_p01.rst`; e03's equal e02's within the run's noise.
 
 | Target | Limit | p01 at 1.125 GHz (revision 1.2) | Grade g03 at 1.25 GHz (revision 1.1) | Source | State |
@@ -117,8 +113,8 @@ layout. m01's figures (run met1) are in `runs/revision_1_2.rst` and its target r
 | Power against m01 | not above m01's 99.51 mW | 99.36 mW, 0.15 mW less; the removed buffers drew 0.158 mW in m01 | (not a target) | sign-off power and goals | met |
 | Start cells moved | none | 0 moved, 1,947 removed, clock tree unchanged | (not a target) | sign-off frozen and goals | met |
 | Clock report against m01 | insertion, skew and port registers equal m01's | within 0.2 ps of m01's (latest 345.2 against 345.0 ps, port registers 9.9 against 10.0 ps at SS); the clock wiring is unchanged, and the effect of the rerouted neighbours' extraction was not measured apart | (not a target) | own clock report | not equal, by 0.2 ps at most |
-| Sign-off command | SIGNOFF PASS | rec1 (31 checks), and rec2 with the release bars (32 checks) | g03, and with the release bars in release 1.3 | `signoff run` | met |
-| Release | `make signoff` from a clean checkout, all seven configurations | not yet made | not yet made | `runs/release_1.4.rst` | open |
+| Sign-off command | SIGNOFF PASS | rec1 (31 checks), and with the release bars in rec2 and the release 1.4 run (32 checks) | g03, and with the release bars in releases 1.3 and 1.4 (32 checks) | `signoff run` | met |
+| Release | `make signoff` from a clean checkout, all seven configurations | release 1.4, commit `3537ce5`, 195 minutes on 15 cores | release 1.4, same run | `runs/release_1.4.rst` | met |
 
 ## Using the repository
 
@@ -152,11 +148,12 @@ sign-off run on the same machine.
 | `make signoff` | r10, e01, e02, e03, m01, p01 and the grade rebuilt and judged whole, each with the own checks (`make own-checks`); p01 and the grade with the release bars |
 
 `build/` holds every result, and a stage reruns only when the content of an input changes.
-In the release 1.3 run, on 15 cores, `make final` took 2.8 minutes from an empty build folder and
-`make signoff` 242 minutes for six configurations one after another. `make signoff` now builds the
-grade beside the 1.125 GHz chain and runs the five ECO layouts' and the grade's sign-offs two at a
-time, with 7 cores each; p01's whole run alone took 48 minutes on 15 cores (run rec1), using 5.4
-cores on average and up to 28 GB. A release run needs about 45 GB of free disk.
+In the release 1.4 run, on 15 cores, `make signoff` took 195 minutes from an empty build folder
+for seven configurations: it builds the grade beside the 1.125 GHz chain and runs the five ECO
+layouts' and the grade's sign-offs two at a time, with 7 cores each, and held at most 37.6 GB of
+the machine's 48 GB (release 1.3 took 242 minutes for six configurations one after another).
+p01's whole run alone took 48 minutes on 15 cores (run rec1), using 5.4 cores on average and up
+to 28 GB. A release run's build folder takes about 50 GB of disk.
 Take these as a rough guide.
 
 ## Tools
