@@ -218,7 +218,11 @@ Port registers from the mean        10.1 ps   7.2 ps    13.1 ps
 
 The recovery p01 holds m01's clock nets as they are. Its report reads within 0.2 ps of m01's, with
 345.2 ps at the latest register, 333.5 ps mean insertion and 21.7 ps of skew at SS, and its port
-registers within 9.9 ps of the mean at SS and 13.2 ps at FF.
+registers within 9.9 ps of the mean at SS and 13.2 ps at FF. The difference is the clock nets'
+coupling to the rerouted neighbours in the extraction: timed with m01's clock-net parasitics, p01's
+clock report equals m01's line for line (record Scan and hold recovery (p01), section Clock nets
+measured apart). Read with sign-off's parasitics instead of the report's own extraction, the latest
+register of p01 arrives at 346.9 ps at SS, 3.1 ps under the 350 ps limit.
 
 The 32 mask flip-flops have a leaf buffer of their own, driven from the east register tap's net
 one level above the other leaves.

@@ -20,7 +20,8 @@ RECOVER_CRITICAL_PS := 60
 RECOVER_RADIUS_UM := 15
 export RECOVER_HOLD_MARGIN_PS RECOVER_HOLD_CELL
 
-.PHONY: recover-eco recover-plan recover-signoff recover-own-checks recover-compare recover-equivalence
+.PHONY: recover-eco recover-plan recover-signoff recover-own-checks recover-compare recover-equivalence \
+        recover-clock-caps recover-clock-splice recover-clock-splice-bad
 
 recover-eco: $(BUILD)/recover_eco.def $(BUILD)/recover_eco.gds $(BUILD)/recover_eco.png
 
@@ -130,6 +131,42 @@ recover-equivalence: $(BUILD)/recover_eco.v $(METAL)/synth.v
 # Compare p01 with m01: no start cell moved or changed, only the listed nets rewired
 recover-compare: $(BUILD)/recover_eco.def $(RECOVER_DIR)/placed.def $(RECOVER_DIR)/placed.nets
 	python3 scripts/held_route compare $(RECOVER_DIR)/placed.def $(RECOVER_DIR)/routed.def --nets $(RECOVER_DIR)/placed.nets
+
+# Clock nets of p01 against m01's
+# The wiring of every clock net, and the capacitance that sign-off's extraction gives each, in the
+# two layouts' whole sign-off runs. A report, not a check: it fails only when it cannot read them.
+RECOVER_CLOCK_DIR := $(RECOVER_DIR)/clock_caps
+recover-clock-caps:
+	python3 scripts/clock_net_caps $(BUILD)/metal_eco.def $(METAL_SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(BUILD)/recover_eco.def $(RECOVER_SIGNOFF_OUT)/parasitics/SS.spef
+
+# p01 timed with m01's clock-net parasitics
+# p01's sign-off parasitics with the clock nets' sections of m01's spliced in, and the clock report
+# of p01 on them, against the clock report of m01 on its own sign-off parasitics. The two must be
+# equal but for the files read and the instance count, so that the clock report's difference
+# between the layouts is that of the clock nets' extraction alone.
+# recover-clock-splice-bad times p01 on its own parasitics, which must differ.
+RECOVER_CLOCK_SPEF = $(RECOVER_CLOCK_DIR)/p01_with_m01_clock.spef
+recover-clock-splice recover-clock-splice-bad:
+	@mkdir -p $(RECOVER_CLOCK_DIR)
+	python3 scripts/clock_net_caps $(BUILD)/metal_eco.def $(METAL_SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(BUILD)/recover_eco.def $(RECOVER_SIGNOFF_OUT)/parasitics/SS.spef --splice $(RECOVER_CLOCK_SPEF)
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(BUILD)/metal_eco.odb \
+	  CLOCK_REPORT_SPEF=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef LOGS=$(RECOVER_CLOCK_DIR)/m01 OWN_REPORTS=$(RECOVER_CLOCK_DIR)/m01
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(BUILD)/recover_eco.odb \
+	  CLOCK_REPORT_SPEF=$(if $(filter %-bad,$@),$(RECOVER_SIGNOFF_OUT)/parasitics/SS.spef,$(RECOVER_CLOCK_SPEF)) \
+	  LOGS=$(RECOVER_CLOCK_DIR)/p01 OWN_REPORTS=$(RECOVER_CLOCK_DIR)/p01
+	@for layout in m01 p01; do grep -v -e ': reading ' -e ': SLVT ' $(RECOVER_CLOCK_DIR)/$$layout/clock_report.txt \
+	  > $(RECOVER_CLOCK_DIR)/$$layout.txt; done
+	@test -s $(RECOVER_CLOCK_DIR)/m01.txt || { echo "$@: no clock report of m01"; exit 1; }
+	@if diff $(RECOVER_CLOCK_DIR)/m01.txt $(RECOVER_CLOCK_DIR)/p01.txt; then same=1; else same=0; fi; \
+	  if [ "$@" = recover-clock-splice ]; then \
+	    [ $$same = 1 ] && echo "$@: PASS, p01 on m01's clock-net parasitics gives m01's clock report" \
+	      || { echo "$@: FAIL, p01 on m01's clock-net parasitics differs from m01's clock report"; exit 1; }; \
+	  else \
+	    [ $$same = 0 ] && echo "$@: PASS, p01 on its own parasitics differs from m01's clock report, as it must" \
+	      || { echo "$@: FAIL, p01 on its own parasitics gives m01's clock report"; exit 1; }; \
+	  fi
 
 # Own checks on p01
 # They are m01's, with the hold census beside m01's, the proof against the revision 1.2 RTL and

@@ -480,7 +480,8 @@ the SRAMs' added power. At the virus workload p01 draws 99.36 mW against m01's
 99.51 mW.
 
 The clock nets' wiring is held, and the clock report of p01 reads within 0.2 ps of m01's. The
-differences are put down to the extraction of the rerouted neighbours.
+difference comes from the extraction of the clock nets alone, as measured after release 1.4 (section
+Clock nets measured apart).
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +549,44 @@ floorplan check with the spare and chain rules passed.
 Sign-off run rec1 gave SIGNOFF PASS with 31 checks passed (antenna, levels and record not
 applicable; the figures were written to runs/signoff.csv).
 
+Clock nets measured apart
+-------------------------
+
+After release 1.4, the clock nets of m01 and p01 were compared from the DEFs and the parasitics
+of the release run's sign-off runs of epf-metal and epf-recover (clean clone of ``3537ce5``,
+``build/signoff/epf_metal`` and ``build/signoff/epf_recover``), with ``scripts/clock_net_caps``
+(``make recover-clock-caps``):
+
+.. code-block:: text
+
+   clock_net_caps: 1324 clock nets in build/flow/metal_eco.def, 1324 in build/flow/recover_eco.def
+   clock_net_caps: 0 clock nets differ in pins or wiring
+   clock_net_caps: clock nets 5633.3 fF in .../epf_metal/parasitics/SS.spef, 5672.2 fF in .../epf_recover/parasitics/SS.spef, +38.9 fF (+0.69%)
+   clock_net_caps: 570 clock nets changed by more than 0.01 fF, 432 rose, 138 fell
+   clock_net_caps:    -0.14 fF  clknet_leaf_8__016775_  3.95 -> 3.81 fF
+   clock_net_caps:    +1.00 fF  clknet_leaf_4__016798_  8.71 -> 9.72 fF
+
+The sign-off extraction writes coupling capacitances to neighbouring nets, so a clock net whose
+wires are unchanged still reads more or less capacitance where the restitched SI nets were routed
+past it or the removed buffers' wires left it. The largest changes are on the leaves behind the
+reorder buffers' clock gates (nets ``_0167xx_``), where most links changed.
+
+``make recover-clock-splice`` then splices m01's clock-net sections into p01's parasitics (each
+coupling capacitance grounded at the clock net's own node) and runs the clock report on p01 with
+them, and on m01 with its own parasitics. The two reports were equal line for line at all three
+corners (insertion, skew, port registers, slew): with m01's clock-net parasitics, p01's clock
+arrivals are m01's. Grounding the coupling changed nothing: p01 and m01 each timed on their own
+clock sections so spliced gave their unspliced reports exactly. ``make recover-clock-splice-bad``,
+which times p01 on its own parasitics, fails the comparison as it must (slow skew 19.5 against
+19.4 ps, latest at TT 278.1 against 278.0 ps, and so on). The 0.2 ps is therefore the clock nets'
+coupling to the rerouted and removed neighbours, not a change of the tree.
+
+With sign-off's parasitics in place of its own extraction, the clock report reads p01's insertion
+higher: 336.3 ps mean and 346.9 ps latest at SS (m01 346.8 ps), against 333.5 and 345.2 ps from
+its own ``extract_parasitics -for_timing``. The limit of 350 ps is then met by 3.1 ps rather than
+4.8 ps. The clock report, an own check released as it is, was left unchanged; sign-off's own clock
+arrival at SS for p01 is 336.7 ps (run rec1 and the release run).
+
 Not checked
 -----------
 
@@ -558,8 +597,7 @@ buffers were never inserted, neither on p01 nor on p01a, since no endpoint fell 
 The new pairs' predicted slacks were not compared with the extracted ones link by link, and the
 guard's calibration rests on p01a's buffered links alone. The four pairs that kept hops over 50 µm
 (longest 73.4 µm) lost their buffers and have no repeater. Their timing passed, and their slew was
-left to sign-off. The effect of the rerouted neighbours on the clock report was not measured
-apart. The restitched layout was timed at SS and
+left to sign-off. The restitched layout was timed at SS and
 FF only, not at TT, and p01 was not timed again by ``make eco-sta`` after the fill. The fast
 model's session reads 5.0 ps of hold, at the repair's margin. That session leaves out the input
 driving cells, and its worst path was not traced.

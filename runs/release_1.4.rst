@@ -4,7 +4,9 @@ Release 1.4
 Release 1.4 is the run of ``make signoff`` in a clean clone of the repository at commit
 ``3537ce5``, with an empty build folder: 195 minutes on 15 cores (10:47 to 14:01 UTC), the grade
 built beside the 1.125 GHz chain and the six later sign-offs run two at a time with 7 cores each.
-The later commits change records and documents only. Two earlier attempts, at ``14cf0cf`` and
+The later commits change records and documents, and add ``scripts/clock_net_caps`` with the make
+targets ``recover-clock-caps`` and ``recover-clock-splice``, which no layout or sign-off step
+uses. Two earlier attempts, at ``14cf0cf`` and
 ``4c6ff86``, failed in the way the runs were set side by side and in the machine's room, and are
 recorded below.
 

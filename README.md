@@ -32,7 +32,10 @@ are commits `dfff5ad`, `5d60377`, `f1ee7b9` and `36cf124`. Two earlier attempts 
 (commits `14cf0cf` and `4c6ff86`) failed in the way the runs were set side by side and in the
 machine's memory and disk, not in a check of the design; they are recorded with the release.
 Open: one target of the recovery, p01's clock report against m01's, is within 0.2 ps but not
-equal (targets table); the known limits below are not failed checks.
+equal (targets table). The difference was measured after the release: the clock wiring is
+unchanged, and p01 timed with m01's clock-net parasitics gives m01's clock report exactly, so it
+is the clock nets' coupling to the rerouted neighbours (`make recover-clock-splice`). The known
+limits below are not failed checks.
 
 Revision 1.2 lets a routed copy (descriptor bit 62 set) leave on the port it came in on
 (`doc/interface.rst`). It is the patch `eco/routed_copy.patch`, applied after
@@ -63,8 +66,9 @@ hand-off of release 1.3 and e02 that of release 1.2.
 
 Known limits, none of them a failed check: the grade's lane output registers arrive up to 20 ps
 before the mean at FF, so about 380 hold buffers sit on the out_data ports, which the hold
-census traces (`runs/g125.rst`); p01's insertion delay meets its 350 ps limit by 4.8 ps and the
-grade's by 7.7 ps. p01's worst hold at FF is +6.5 ps, against m01's +10.2 ps, since the recovery
+census traces (`runs/g125.rst`); p01's insertion delay meets its 350 ps limit by 4.8 ps (by 3.1 ps when the
+clock report reads sign-off's parasitics in place of its own extraction, `runs/recover_p01.rst`)
+and the grade's by 7.7 ps. p01's worst hold at FF is +6.5 ps, against m01's +10.2 ps, since the recovery
 keeps the base flow's 5 ps margin on extracted wires. The recovery judged only the scan links'
 hold buffers; the 1,835 others (SRAM inputs, register D pins, lane and scan ports) were not
 judged for removal. 125 links that still need delay keep their buffers because no move within
@@ -112,7 +116,7 @@ check matched these figures. m01's figures (run met1) are in `runs/revision_1_2.
 | Standard-cell area | below m01's by the removed buffers' area less the added cells' | 10,207.8 um2, m01 10,351.2 less 143.5 removed, nothing added | (not a target) | sign-off placement | met |
 | Power against m01 | not above m01's 99.51 mW | 99.36 mW, 0.15 mW less; the removed buffers drew 0.158 mW in m01 | (not a target) | sign-off power and goals | met |
 | Start cells moved | none | 0 moved, 1,947 removed, clock tree unchanged | (not a target) | sign-off frozen and goals | met |
-| Clock report against m01 | insertion, skew and port registers equal m01's | within 0.2 ps of m01's (latest 345.2 against 345.0 ps, port registers 9.9 against 10.0 ps at SS); the clock wiring is unchanged, and the effect of the rerouted neighbours' extraction was not measured apart | (not a target) | own clock report | not equal, by 0.2 ps at most |
+| Clock report against m01 | insertion, skew and port registers equal m01's | within 0.2 ps of m01's (latest 345.2 against 345.0 ps, port registers 9.9 against 10.0 ps at SS); the clock wiring is unchanged, and with m01's clock-net parasitics spliced in p01's report equals m01's line for line, so the 0.2 ps is the clock nets' coupling to the rerouted neighbours (release run's parasitics) | (not a target) | own clock report, `make recover-clock-splice` | not equal, by 0.2 ps at most |
 | Sign-off command | SIGNOFF PASS | rec1 (31 checks), and with the release bars in rec2 and the release 1.4 run (32 checks) | g03, and with the release bars in releases 1.3 and 1.4 (32 checks) | `signoff run` | met |
 | Release | `make signoff` from a clean checkout, all seven configurations | release 1.4, commit `3537ce5`, 195 minutes on 15 cores | release 1.4, same run | `runs/release_1.4.rst` | met |
 
@@ -142,6 +146,7 @@ sign-off run on the same machine.
 | `make eco-sta`, `make timing-correlate` | a layout (`STA_INPUT`, default m01) timed in each mode and corner as sign-off times it, and the comparison with a sign-off run, endpoint by endpoint |
 | `make recover-plan`, `make recover-eco` | p01: the restitch plan from m01's timing, and the scan and hold recovery on m01 |
 | `make recover-own-checks` | p01's own checks, with the hold census beside m01's, the wiring comparison and the proof against the revision 1.2 RTL |
+| `make recover-clock-caps`, `make recover-clock-splice` | p01's clock nets against m01's from their sign-off runs' DEFs and parasitics, and p01's clock report with m01's clock-net parasitics against m01's (`make recover-clock-splice-bad` shows the comparison failing) |
 | `make views`, `make views-commit` | the hand-off views from `VIEW_SOURCE` (default p01), the chain order among them, and the copy into `views/` |
 | `make g125`, `make g125-views-commit` | the 1.25 GHz grade from the revision 1.1 copy in `build/g125`, and its views into `views/g125/` |
 | `make g125-own-checks` | the own checks on the grade, with the floorplan against e02's and the hold census beside r10's |
