@@ -131,8 +131,8 @@ RTL, and the bench on the revision 1.1 and 1.2 copies and, at 800 ps, on the gra
 through global placement, the floorplan and scan check, the grid drop estimate, the equivalence
 check of the placed netlist against the RTL and the early sign-off run; the scan shift, capture
 and four-state reset simulations; and the grade through placement with its early sign-off run and
-the floorplan and scan check. On a clean clone of commit `76ce2d3` it took 16 minutes, beside a
-sign-off run on the same machine.
+the floorplan and scan check. On a clean clone of commit `af84eaf`, with an empty home folder, `.ci/run`
+passed in 12 minutes on an otherwise idle machine.
 
 | Target | Result |
 |---|---|
