@@ -344,6 +344,8 @@ views-commit: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	done
 
 # Clock tree report on a stage
+# The report extracts a routed stage and estimates a placed one itself, unless CLOCK_REPORT_SPEF
+# names one SPEF for every corner or CLOCK_REPORT_SPEF_SLOW, _TYPICAL and _FAST one for each.
 CLOCK_REPORT_INPUT ?= $(BUILD)/cts.odb
 clock-report:
 	@mkdir -p $(OWN_REPORTS) $(LOGS)
@@ -432,8 +434,37 @@ scan-sim-final: $(LAYOUT).v
 floorplan-final: $(LAYOUT).def
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(LAYOUT).def
 
+# Clock tree report on a layout, on its sign-off run's parasitics
+# Insertion is a mission target, so the layout is timed as sign-off timed it, each corner on its
+# own file of the run. A file that is missing or cut short fails the report. A run folder that
+# kept only the slow file can be named corner by corner (CLOCK_FINAL_SPEF_TYPICAL=.../SS.spef).
+CLOCK_FINAL_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
+CLOCK_FINAL_SPEF_TYPICAL = $(SIGNOFF_OUT)/parasitics/TT.spef
+CLOCK_FINAL_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
 clock-report-final: $(LAYOUT).odb
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(LAYOUT).odb
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_INPUT=$(LAYOUT).odb \
+	  CLOCK_REPORT_SPEF_SLOW=$(CLOCK_FINAL_SPEF_SLOW) CLOCK_REPORT_SPEF_TYPICAL=$(CLOCK_FINAL_SPEF_TYPICAL) \
+	  CLOCK_REPORT_SPEF_FAST=$(CLOCK_FINAL_SPEF_FAST)
+
+# Give the clock report a run folder with broken parasitics and expect a failure
+# The slow file is cut after 1000 whole nets, the typical file in the middle of a line, and the
+# fast file is left out.
+CLOCK_SPEF_BAD := $(BUILD)/clock_spef_bad
+.PHONY: clock-report-spef-bad
+clock-report-spef-bad: $(LAYOUT).odb
+	@rm -rf $(CLOCK_SPEF_BAD) && mkdir -p $(CLOCK_SPEF_BAD)/run/parasitics
+	awk '/^\*D_NET / && ++nets > 1000 { exit } { print }' $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  > $(CLOCK_SPEF_BAD)/run/parasitics/SS.spef
+	head -c 50000000 $(SIGNOFF_OUT)/parasitics/TT.spef > $(CLOCK_SPEF_BAD)/run/parasitics/TT.spef
+	@if $(MAKE) --no-print-directory -o $(LAYOUT).odb clock-report-final SIGNOFF_OUT=$(CLOCK_SPEF_BAD)/run \
+	  LOGS=$(CLOCK_SPEF_BAD) OWN_REPORTS=$(CLOCK_SPEF_BAD) > $(CLOCK_SPEF_BAD)/make.log 2>&1; then \
+	  echo "clock-report-spef-bad: the report passed on broken parasitics"; exit 1; fi
+	@grep 'FAIL' $(CLOCK_SPEF_BAD)/clock_report.txt
+	@for corner in slow typical fast; do grep -q "FAIL .*the $$corner parasitics" $(CLOCK_SPEF_BAD)/clock_report.txt \
+	  || { echo "clock-report-spef-bad: no failure of the $$corner parasitics"; exit 1; }; done
+	@if grep -q 'insertion' $(CLOCK_SPEF_BAD)/clock_report.txt; then \
+	  echo "clock-report-spef-bad: the report timed the layout anyway"; exit 1; fi
+	@echo "clock-report-spef-bad: the report failed on each broken corner, as it must"
 
 cells-final: $(LAYOUT).v
 	python3 scripts/cell_stats $(LAYOUT).v
@@ -521,6 +552,9 @@ include mk/recover.mk
 
 # Speed grade 1.25 GHz
 include mk/g125.mk
+
+# Column derivative
+include mk/column.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -9,7 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_placement -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains
-stitch_scan_chains
+# A layout that stitches its chains after the clock tree leaves them open here.
+if {![info exists ::env(SCAN_AFTER_CLOCK_TREE)]} {
+  stitch_scan_chains
+}
 
 # Check that every endpoint is constrained
 # The chains are in, so scan_in and scan_out now have paths too.
@@ -17,6 +20,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_messages [sta::redirect_string_end]
 puts -nonewline $setup_messages
+if {[info exists ::env(SCAN_AFTER_CLOCK_TREE)]} {
+  # Open chains leave every scan input untimed, and nothing else may be
+  set setup_messages [regsub -all -line {^  \S+/SI$} $setup_messages ""]
+  set setup_messages [regsub -line {^Warning: There are \d+ unconstrained endpoints\.$} $setup_messages ""]
+}
 if {[string trim $setup_messages] ne ""} {
   error "place: the constraints leave part of the design untimed"
 }

@@ -31,14 +31,23 @@ if {[llength $banks] != 8} {
 set bank_left [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
 set bank_right [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
 set core [$block getCoreArea]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set bank_bottom [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+set bank_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set middle [expr {($bank_bottom + $bank_top) / 2}]
 set channel_bottom [tcl::mathfunc::max {*}[lmap box $banks {expr {[$box yMax] < $middle ? [$box yMax] : [$core yMin]}}]]
 set channel_top [tcl::mathfunc::min {*}[lmap box $banks {expr {[$box yMin] > $middle ? [$box yMin] : [$core yMax]}}]]
 
 proc region_of {box} {
   upvar bank_left bank_left bank_right bank_right channel_bottom channel_bottom channel_top channel_top
+  upvar bank_bottom bank_bottom bank_top bank_top
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $bank_bottom} {
+    return south
+  }
+  if {$y > $bank_top} {
+    return north
+  }
   if {$x < $bank_left} {
     return west
   }
@@ -61,8 +70,8 @@ foreach pair $::env(IR_MACRO_MW) {
   lassign [split $pair :] master extra
   dict set macro_extra $master [expr {$extra * 1e-3}]
 }
-set region_power [dict create west 0.0 banks 0.0 channel 0.0 east 0.0]
-set region_area [dict create west 0.0 banks 0.0 channel 0.0 east 0.0]
+set region_power [dict create west 0.0 banks 0.0 channel 0.0 east 0.0 south 0.0 north 0.0]
+set region_area [dict create west 0.0 banks 0.0 channel 0.0 east 0.0 south 0.0 north 0.0]
 set macro_power {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -98,11 +107,16 @@ puts [format "ir_estimate: load %.1f mW of cells and %.1f mW of SRAMs, cells sca
 set span [expr {($bank_right - $bank_left) / double($dbu * $dbu)}]
 set channel_area [expr {$span * ($channel_top - $channel_bottom)}]
 set outline [dict create \
-  west [expr {($bank_left - [$core xMin]) * [$core dy] / double($dbu * $dbu)}] \
-  banks [expr {$span * [$core dy] - $channel_area}] \
+  west [expr {($bank_left - [$core xMin]) * ($bank_top - $bank_bottom) / double($dbu * $dbu)}] \
+  banks [expr {$span * ($bank_top - $bank_bottom) - $channel_area}] \
   channel $channel_area \
-  east [expr {([$core xMax] - $bank_right) * [$core dy] / double($dbu * $dbu)}]]
+  east [expr {([$core xMax] - $bank_right) * ($bank_top - $bank_bottom) / double($dbu * $dbu)}] \
+  south [expr {($bank_bottom - [$core yMin]) * [$core dx] / double($dbu * $dbu)}] \
+  north [expr {([$core yMax] - $bank_top) * [$core dx] / double($dbu * $dbu)}]]
 dict for {region power} $region_power {
+  if {[dict get $outline $region] <= 0} {
+    continue
+  }
   puts [format "ir_estimate: region %-7s %5.1f mW in %6.0f um2 of cells over %6.0f um2, %.2f W/mm2" $region \
     [expr {$power * $scale * 1e3}] [dict get $region_area $region] [dict get $outline $region] \
     [expr {$power * $scale / [dict get $outline $region] * 1e6}]]
