@@ -374,8 +374,8 @@ SIGNOFF_CORES := 7
 SIGNOFF_BASE_CORES := 10
 SIGNOFF_STATUS := $(LOGS)/signoff_status
 OWN_REPORTS = $(BUILD)/reports
-OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final cells-final hold-census signoff-figures \
-              signoff-figures-bad
+OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final clock-report-spef-bad cells-final hold-census \
+              signoff-figures signoff-figures-bad
 
 # One configuration's run, its verdict's exit status kept for the summary
 # The folders are looked up when the recipe runs, since the ECO includes below set them.
@@ -448,7 +448,8 @@ clock-report-final: $(LAYOUT).odb
 
 # Give the clock report a run folder with broken parasitics and expect a failure
 # The slow file is cut after 1000 whole nets, the typical file in the middle of a line, and the
-# fast file is left out.
+# fast file is left out. The inner make is told not to remake the layout (-o), because options of
+# that kind do not pass down and a newer stage script would rebuild the layout under the test.
 CLOCK_SPEF_BAD := $(BUILD)/clock_spef_bad
 .PHONY: clock-report-spef-bad
 clock-report-spef-bad: $(LAYOUT).odb

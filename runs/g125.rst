@@ -138,7 +138,12 @@ Latest register at SS (own report)          345.0 ps             349.4 ps       
 Mean insertion at SS (own report)           333.4 ps             333.0 ps             329.6 ps
 Skew at SS / TT / FF (own report)           21.5 / 19.7 / 23.7   26.8 / 19.4 / 25.0   20.2 / 25.5 / 33.2
 Port registers from the mean, SS / TT / FF  10.1 / 7.2 / 13.1    10.3 / 7.7 / 13.9    6.4 / 13.1 / 20.0
-Clock-pin slew at TT                        32.8 ps              29.0 ps              30.4 ps
+Clock-pin slew at TT (own report)           32.8 ps              29.0 ps              30.4 ps
+Latest register at SS (sign-off RC)         346.7 ps             not measured         343.9 ps
+Mean insertion at SS (sign-off RC)          336.2 ps             not measured         330.6 ps
+Skew at SS / TT / FF (sign-off RC)          19.3 / 23.4 / 27.1   not measured         23.7 / 28.8 / 36.4
+Port registers, SS / TT / FF (sign-off RC)  7.3 / 11.3 / 16.3    not measured         9.5 / 15.4 / 22.2
+Clock-pin slew at TT (sign-off RC)          31.2 ps              not measured         29.6 ps
 Power at virus workload, SS                 99.37 mW             111.12 mW            111.36 mW
 VDD drop at virus power                     9.76 mV, 1.55%       8.46 mV, 1.34%       9.38 mV, 1.49%
 VSS drop at virus power                     8.58 mV, 1.36%       9.36 mV, 1.49%       8.88 mV, 1.41%
@@ -147,6 +152,10 @@ Hold buffers (own census; r10 3,839)        3,973                5,405          
 Scan chains                                 913 to 915 flops     913 to 915 flops     913 to 915 flops
 Router violations                           0                    0                    0
 ==========================================  ===================  ===================  ===================
+
+The rows marked sign-off RC were measured after release 1.4 by ``make clock-report-final`` on the
+parasitics of release 1.4's runs epf-block and epf-g125 (``clock_report_signoff.rst``). g01 was not
+kept.
 
 g03's worst points are VDD 9.38 mV at (291.8, 44.0) east of table 0, on an east tree buffer,
 with 1.94 mA of its window's 3.30 mA drawn by the table, and VSS 8.88 mV at (293.9, 164.2), also
@@ -192,9 +201,10 @@ Own checks on g03
 All passed: scan shift and capture through every chain (the capture of 14,620 of 14,620 flops
 predicted from the RTL copy, 43,956 scan_out bits), the four-state reset check, the floorplan
 check with e02's DEF as reference (die area, 12 macros, 823 pins), its moved-bank and
-turned-table cases failing as they must, the clock report, the cell census, the hold census and
-the equivalence check of the final netlist against the grade's RTL copy. The drop figures
-(``make signoff-figures``) passed on g03's run.
+turned-table cases failing as they must, the clock report on its own extraction, the cell
+census, the hold census and the equivalence check of the final netlist against the grade's RTL
+copy. The clock report on release 1.4's epf-g125 parasitics also passes, with the latest register
+at 343.9 ps at SS. The drop figures (``make signoff-figures``) passed on g03's run.
 
 Not checked: the g02 trials were not taken to sign-off; the hold growth on the output ports was
 not reduced, since no limit binds it.

@@ -481,40 +481,59 @@ the SRAMs' added power. At the virus workload p01 draws 99.36 mW against m01's
 
 The clock nets' wiring is held, and the clock report of p01 reads within 0.2 ps of m01's. The
 difference comes from the extraction of the clock nets alone, as measured after release 1.4 (section
-Clock nets measured apart).
+Clock nets measured apart). The own checks of rec1 timed each layout on its own extraction. The
+clock report now reads the parasitics of the layout's sign-off run (``clock_report_signoff.rst``),
+which for p01 are rec1's and for m01 those of release 1.4's epf-metal. Both columns are given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Clock report
-     - m01
-     - p01
+     - m01, own
+     - p01, own
+     - m01, epf-metal
+     - p01, rec1
    * - SS, mean and latest insertion
      - 333.4, 345.0 ps
      - 333.5, 345.2 ps
+     - 336.3, 346.8 ps
+     - 336.3, 346.9 ps
    * - SS, earliest insertion
      - 323.5 ps
      - 323.5 ps
+     - 327.4 ps
+     - 327.4 ps
    * - SS, skew and port registers from the mean
      - 21.5, 10.0 ps
      - 21.7, 9.9 ps
+     - 19.4, 7.3 ps
+     - 19.5, 7.2 ps
    * - TT, mean and latest insertion
      - 264.9, 274.6 ps
      - 265.0, 274.7 ps
+     - 267.9, 278.0 ps
+     - 268.0, 278.1 ps
    * - TT, skew and port registers from the mean
      - 19.8, 7.2 ps
      - 19.9, 7.3 ps
+     - 23.4, 11.3 ps
+     - 23.5, 11.4 ps
    * - FF, mean and latest insertion
      - 228.4, 238.3 ps
      - 228.5, 238.4 ps
+     - 231.6, 241.9 ps
+     - 231.6, 241.9 ps
    * - FF, skew and port registers from the mean
      - 23.7, 13.1 ps
      - 23.8, 13.2 ps
+     - 27.2, 16.3 ps
+     - 27.2, 16.3 ps
 
-The clock-pin slew of p01 is 32.8 ps at TT. ``make recover-own-checks`` passed on p01 after run rec1
-(scan shift and capture, four-state check, floorplan check, clock report, cell census, hold
-census beside m01's, drop figures and their failing case, wiring comparison, equivalence). The scan shift
+The clock-pin slew of p01 at TT is 32.8 ps on its own extraction and 31.2 ps on rec1's parasitics.
+``make recover-own-checks`` passed on p01 after run rec1 (scan shift and capture, four-state check,
+floorplan check, clock report on its own extraction, cell census, hold census beside m01's, drop
+figures and their failing case, wiring comparison, equivalence). The scan shift
 and capture simulation (``make scan-sim-final``) found 16 chains of 913 to 915 flops, each shifting
 as traced, and the capture of 14,620 of 14,620 flops matched the revision 1.2 RTL. The four-state
 check passed. The equivalence check proved p01's netlist equivalent to the revision 1.2 RTL, and the
@@ -584,8 +603,9 @@ coupling to the rerouted and removed neighbours, not a change of the tree.
 With sign-off's parasitics in place of its own extraction, the clock report reads p01's insertion
 higher: 336.3 ps mean and 346.9 ps latest at SS (m01 346.8 ps), against 333.5 and 345.2 ps from
 its own ``extract_parasitics -for_timing``. The limit of 350 ps is then met by 3.1 ps rather than
-4.8 ps. The clock report, an own check released as it is, was left unchanged; sign-off's own clock
-arrival at SS for p01 is 336.7 ps (run rec1 and the release run).
+4.8 ps. Sign-off's own clock arrival at SS for p01 is 336.7 ps (run rec1 and the release run).
+The clock report has since been changed to read the sign-off run's parasitics, so p01's own check
+now reads 346.9 ps (``clock_report_signoff.rst``).
 
 Not checked
 -----------

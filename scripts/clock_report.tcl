@@ -46,14 +46,74 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+    incr routed
   }
 }
-if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  puts "clock_report: reading $::env(CLOCK_REPORT_SPEF)"
+
+# Name the parasitics of each corner
+# CLOCK_REPORT_SPEF_SLOW, _TYPICAL and _FAST name a file per corner, CLOCK_REPORT_SPEF one for all.
+set spefs {}
+foreach corner {slow typical fast} {
+  set name CLOCK_REPORT_SPEF_[string toupper $corner]
+  if {[info exists ::env($name)]} {
+    dict set spefs $corner $::env($name)
+  } elseif {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+    dict set spefs $corner $::env(CLOCK_REPORT_SPEF)
+  }
+}
+
+# Read the given parasitics
+# Every file must hold one net for each routed net and name nothing that the layout lacks. A file
+# that is missing, cut short or of another layout fails the report, and the report never falls
+# back on its own extraction, since its figures would then no longer be sign-off's.
+if {[dict size $spefs]} {
+  set failures {}
   foreach corner {slow typical fast} {
-    read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
+    if {![dict exists $spefs $corner]} {
+      lappend failures "no $corner parasitics named, only [join [dict keys $spefs] {, }]"
+      continue
+    }
+    set spef [dict get $spefs $corner]
+    if {$spef eq "" || ![file isfile $spef] || ![file readable $spef]} {
+      lappend failures "cannot read the $corner parasitics '$spef'"
+      continue
+    }
+
+    # Read the file into its corner
+    if {[catch {with_output_to_variable text [list read_spef -corner $corner $spef]} message]} {
+      set errors [regexp -all -line -inline {^\[ERROR.*$} $text]
+      lappend failures "the $corner parasitics $spef could not be read: [join [concat $errors [list $message]] {, }]"
+      continue
+    }
+    set warnings [regexp -all -line -inline {^\[WARNING.*$} $text]
+    if {[llength $warnings]} {
+      lappend failures "the $corner parasitics $spef do not fit the layout (warnings: [llength $warnings], the first: [lindex $warnings 0])"
+    }
+
+    # Count the nets and take the date
+    set channel [open $spef]
+    set nets 0
+    set date unknown
+    while {![eof $channel]} {
+      set chunk [read $channel 8000000]
+      append chunk [gets $channel]
+      if {$date eq "unknown"} {
+        regexp -line {^\*DATE\s+"([^"]*)"} $chunk -> date
+      }
+      incr nets [regexp -all -line {^\*D_NET } $chunk]
+    }
+    close $channel
+    puts "clock_report: reading the $corner parasitics $spef, $nets nets, dated $date"
+    if {$nets != $routed} {
+      lappend failures "the $corner parasitics $spef hold $nets nets, the layout $routed routed nets"
+    }
+  }
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "clock_report: FAIL $failure"
+    }
+    puts "clock_report: not timed, since the named parasitics failed"
+    exit 1
   }
 } elseif {$routed} {
   puts "clock_report: extracting the routed wires, the cuts at the kit's resistance in ohms"
