@@ -149,7 +149,8 @@ if {[llength $bank_lefts] != 4} {
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
-set middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set middle [expr {([tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]] \
+  + [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 3}]]) / 2}]
 set channel_bottom [tcl::mathfunc::max {*}[lmap box $bank_boxes {expr {[lindex $box 3] < $middle ? [lindex $box 3] : 0}}]]
 set channel_top [tcl::mathfunc::min {*}[lmap box $bank_boxes {expr {[lindex $box 1] > $middle ? [lindex $box 1] : 1e9}}]]
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
@@ -162,7 +163,7 @@ set west_x [expr {($core_left + $bank_left) / 2}]
 set east_x [expr {($bank_right + $core_right) / 2}]
 puts [format "cts: central channel at y %.2f, pair channels at x %.2f and %.2f" $channel_y {*}$pair_x]
 
-proc region_at {x} {
+proc region_at {x {y 0}} {
   upvar #0 bank_left bank_left bank_right bank_right pair_split pair_split
   if {$x < $bank_left} {
     return west
@@ -216,21 +217,38 @@ set trunk_points [list \
   west [list $west_x $channel_y] \
   middle [list [expr {($west_x + $east_x) / 2}] $channel_y] \
   east [list $east_x $channel_y]]
-set trunk_nets [list $root_net]
-set trunk_buffers {}
-set node_net $root_net
-dict for {node point} $trunk_points {
-  set node_net [add_clock_buffer clock_trunk_$node $trunk_cell {*}$point $node_net]
-  lappend trunk_nets $node_net
-  lappend trunk_buffers [$block findInst clock_trunk_$node]
-  dict set node_nets $node $node_net
-}
 
 # Place the taps on the trunk
 # Each region's taps stand where the trunk passes it and hang on the stage that passes there.
 set tap_points [list west [list $west_x $channel_y] pair0 [list [lindex $pair_x 0] $channel_y] \
   pair1 [list [lindex $pair_x 1] $channel_y] east [list $east_x $channel_y]]
 set tap_feeds [dict create west west pair0 west pair1 middle east east]
+
+# Take a layout's own clock plan
+# A layout in another outline gives its own regions, trunk stages, taps, gate feeds and gate
+# groups here.
+set gate_key {{inst x y} {return $y}}
+if {[info exists ::env(CLOCK_PLAN)]} {
+  source $::env(CLOCK_PLAN)
+}
+if {![info exists gate_feeds]} {
+  set gate_feeds $tap_feeds
+}
+
+# Lay the trunk buffers
+# Each stage takes the one before it, unless the plan gives it a stage of its own in trunk_feeds.
+set trunk_nets [list $root_net]
+set trunk_buffers {}
+set node_net $root_net
+dict for {node point} $trunk_points {
+  if {[info exists trunk_feeds] && [dict exists $trunk_feeds $node]} {
+    set node_net [dict get $node_nets [dict get $trunk_feeds $node]]
+  }
+  set node_net [add_clock_buffer clock_trunk_$node $trunk_cell {*}$point $node_net]
+  lappend trunk_nets $node_net
+  lappend trunk_buffers [$block findInst clock_trunk_$node]
+  dict set node_nets $node $node_net
+}
 
 # Move the clock gates to their registers
 # The placer puts a gate near its enable logic, which can be a bank pair away from the 128 or
@@ -264,7 +282,7 @@ foreach iterm [$root_net getITerms] {
   if {$inst eq $clock_mux || $inst in $trunk_buffers} {
     continue
   }
-  set region [region_at [lindex [center_of $inst] 0]]
+  set region [region_at {*}[center_of $inst]]
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
   dict lappend moves $region/$kind $iterm
 }
@@ -309,7 +327,7 @@ dict for {key iterms} $moves {
   if {$kind ne "gates"} {
     continue
   }
-  set gates [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [center_of [$iterm getInst]] 1]}]]
+  set gates [lsort -real -index 1 [lmap iterm $iterms {list $iterm [apply $gate_key [$iterm getInst] {*}[center_of [$iterm getInst]]]}]]
   set groups [expr {([llength $gates] + 15) / 16}]
   set size [expr {([llength $gates] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
@@ -319,7 +337,7 @@ dict for {key iterms} $moves {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set name clock_gates_${region}_$group
-    set net [add_clock_buffer $name $tap_cell $x $y [dict get $node_nets [dict get $tap_feeds $region]]]
+    set net [add_clock_buffer $name $tap_cell $x $y [dict get $node_nets [dict get $gate_feeds $region]]]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $net
@@ -431,7 +449,7 @@ foreach sram $srams {
   lassign [$pin getAvgXY] found x y
   set x [microns $x]
   set y [microns $y]
-  set region [region_at $x]
+  set region [region_at $x $y]
   if {![dict exists $sram_feeds $region]} {
     lassign [dict get $tap_points $region] feed_x feed_y
     dict set sram_feeds $region [add_clock_buffer clock_sram_feed_$region $tap_cell $feed_x \
@@ -542,6 +560,13 @@ set register_mean [mean_arrival [lsort -unique $all_registers]]
 foreach sram $srams {
   puts [format "cts: SRAM %s arrives %.1f ps ahead of the registers' mean of %.1f ps" [$sram getName] \
     [expr {$register_mean - [mean_arrival [list [$sram getName]/clk]]}] $register_mean]
+}
+
+# Run a layout's own steps on the built tree
+# A layout that adds its spare flops or stitches its chains along the tree's leaves does so here,
+# before the data paths are repaired.
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
 }
 
 # Read the constraints for the built tree

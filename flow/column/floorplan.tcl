@@ -243,15 +243,14 @@ foreach inst $placed {
 source [file join [file dirname [info script]] .. scan.tcl]
 swap_scan_flops
 
-# Fence the units into their regions
-# The scan flops replace the flops first, since a swapped cell would leave its fence.
-# Without fences the placer draws the reorder buffers and the ingress registers towards the
-# crossbar, into the central channel and the column. Each lane's reorder buffer and egress unit
-# keep to the lane's quarter of the north region, and each reorder-buffer entry to a cell of a
-# 4 by 4 grid in it below the output strip, so that an entry's registers hang on one gate tap. Each lane's ingress and
-# replay queue keep to the lane's quarter of the south region, and the configuration unit to
-# lane 0's quarter. The fences are inclusive, so the logic between the registers
-# is free to sit among them.
+# Fence the ingress units into the south region
+# Without a fence the placer draws the ingress registers and replay queues towards the crossbar,
+# which leaves the south region almost empty. Each lane's ingress unit and replay queue keep to
+# the lane's quarter of the south region. The reorder buffers, the egress units and the
+# configuration unit stay unfenced, because fences in the north region overfilled its routes.
+# A fence keeps every other cell out, so it leaves a strip along the south edge for the port
+# buffers and the southwest corner for the clock mux and the trunk's root. The scan flops replace
+# the flops first, since a swapped cell would leave its fence.
 proc fence {name x0 y0 x1 y1 pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -260,24 +259,20 @@ proc fence {name x0 y0 x1 y1 pattern} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set members 0
   foreach inst [$block getInsts] {
-    if {[$inst getRegion] eq "NULL" && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
       odb::dbRegion_addInst $region $inst
       incr members
     }
   }
-  puts [format "floorplan: fence %-14s %5d cells in (%.2f, %.2f) to (%.2f, %.2f)" $name $members $x0 $y0 $x1 $y1]
+  puts [format "floorplan: fence %-11s %4d cells in (%.2f, %.2f) to (%.2f, %.2f)" $name $members $x0 $y0 $x1 $y1]
 }
 
-set halo $::env(MACRO_HALO)
-set north_bottom [expr {$::env(NORTH_FENCE) eq "region" ? $north_top + $halo : $north_y - $::env(CENTRAL_CHANNEL) / 2}]
-set south_top [expr {$south_y - $halo}]
+set south_top [expr {$south_y - $::env(MACRO_HALO)}]
+set fence_bottom [expr {$core_bottom + $::env(PORT_STRIP)}]
 foreach lane {0 1 2 3} {
-  set x0 [expr {$core_left + $lane * $quarter}]
-  set x1 [expr {$x0 + $quarter}]
-  if {$::env(NORTH_FENCE) ne "none"} {
-    fence lane${lane}_north $x0 $north_bottom $x1 $core_top "^lane\\\[$lane\\\]\\.u_(reorder_buffer|egress)\\."
-  }
-  fence lane${lane}_south $x0 $core_bottom $x1 $south_top "^lane\\\[$lane\\\]\\.u_(ingress|replay_queue)\\."
+  set x0 [expr {$lane == 0 ? $core_left + $::env(CLOCK_CORNER) : $core_left + $lane * $quarter}]
+  fence lane${lane}_south $x0 $fence_bottom [expr {$core_left + ($lane + 1) * $quarter}] $south_top \
+    "^lane\\\[$lane\\\]\\.u_(ingress|replay_queue)\\."
 }
 
 # Build the power grid
