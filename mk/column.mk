@@ -56,7 +56,7 @@ column-power-sources: column-ir-estimate
 # Spare cell plan from the placed units
 $(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt &: $(call sums,$(COLUMN_FLOW)/placed.def scripts/spare_plan)
 	@mkdir -p $(COLUMN_LOGS)
-	python3 scripts/spare_plan $(COLUMN_FLOW)/placed.def $(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt \
+	python3 scripts/spare_plan --pins $(COLUMN_FLOW)/placed.def $(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(COLUMN_LOGS)/spare_plan.log 2>&1 || { tail -20 $(COLUMN_LOGS)/spare_plan.log; exit 1; }
 	grep '^spare_plan: ' $(COLUMN_LOGS)/spare_plan.log
 
@@ -129,6 +129,8 @@ $(COLUMN_FLOW)/%.gds: $(call sums,$(COLUMN_FLOW)/%.def scripts/gds_merge.py)
 	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(GDS_FILES)" > $(COLUMN_LOGS)/$*_gds.log 2>&1 \
 	  || { tail -20 $(COLUMN_LOGS)/$*_gds.log; exit 1; }
 	grep '^gds_merge: ' $(COLUMN_LOGS)/$*_gds.log
+
+.SECONDARY: $(COLUMN_FLOW)/final.gds $(COLUMN_FLOW)/ir_eco.gds
 
 $(COLUMN_FLOW)/layout.png $(COLUMN_FLOW)/layout_clock.png &: $(call sums,$(COLUMN_FLOW)/ir_eco.def scripts/layout_picture.tcl)
 	PICTURE_DEF=$(COLUMN_FLOW)/ir_eco.def PICTURE_PNG=$(COLUMN_FLOW)/layout.png CLOCK_PICTURE_PNG=$(COLUMN_FLOW)/layout_clock.png \

@@ -29,7 +29,6 @@ foreach inst [$block getInsts] {
 
 # Add each cluster's flop on its point with every input on the tie net
 # The tie net is dont_touch, which also refuses new pins, so it is released while the flop joins.
-# The flop takes the fence of its cluster's tie cell.
 set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 if {$flop_master eq "NULL"} {
   error "spares: the libraries have no SDFHx1_ASAP7_75t_R"
@@ -55,9 +54,6 @@ dict for {cluster point} $spare_points {
   $flop setLocation [expr {round($x * $dbu) - [$flop_master getWidth] / 2}] \
     [expr {round($y * $dbu) - [$flop_master getHeight] / 2}]
   $flop setPlacementStatus PLACED
-  if {[$tielo getRegion] ne "NULL"} {
-    [$tielo getRegion] addInst $flop
-  }
   $flop setDoNotTouch 1
 }
 global_connect

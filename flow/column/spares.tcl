@@ -5,6 +5,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Lift the fences
+# The ingress fences have served the placement, and a fenced cell needs nothing more of them. The
+# legalizer keeps every other cell out of a fence, so they would push the spares and the later
+# repair buffers out of the south region, and the DEF readers of the drop analysis take no
+# REGION statements.
+set fences 0
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+  incr fences
+}
+puts "spares: lifted $fences fences"
+
 # Read the plan
 set clusters {}
 set plan [open $::env(SPARE_PLAN)]
@@ -59,26 +71,12 @@ foreach inst [$block getInsts] {
 }
 
 # Make each cluster's cells on its point and tie their inputs low
-# A cluster whose point lies in a lane's fence joins the fence, since the legalizer keeps every
-# cell outside a fence out of it. The tie net is dont_touch as well, so that repair leaves its 30
-# loads on the one tie cell.
-set fenced 0
+# The tie net is dont_touch as well, so that repair leaves its 30 loads on the one tie cell.
 set spare_area 0
 dict for {cluster entry} $clusters {
   lassign $entry unit x y
   set point_x [expr {round($x * $dbu)}]
   set point_y [expr {round($y * $dbu)}]
-  set fence NULL
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$point_x >= [$box xMin] && $point_x < [$box xMax] && $point_y >= [$box yMin] && $point_y < [$box yMax]} {
-        set fence $region
-      }
-    }
-  }
-  if {$fence ne "NULL"} {
-    incr fenced
-  }
   set low [odb::dbNet_create $block ${cluster}_low]
   if {$low eq "NULL"} {
     error "spares: net ${cluster}_low exists already"
@@ -96,9 +94,6 @@ dict for {cluster entry} $clusters {
     }
     $inst setLocation [expr {$point_x - [$master getWidth] / 2}] [expr {$point_y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    if {$fence ne "NULL"} {
-      $fence addInst $inst
-    }
     $inst setDoNotTouch 1
     incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
   }
@@ -106,9 +101,9 @@ dict for {cluster entry} $clusters {
 }
 global_connect
 set cluster_cells [expr {[llength $roles] / 2}]
-puts [format "spares: %d cells in %d clusters of %d (%d gates, 2 ties), %.1f um2; %d in a lane's fence" \
+puts [format "spares: %d cells in %d clusters of %d (%d gates, 2 ties), %.1f um2" \
   [expr {[dict size $clusters] * $cluster_cells}] [dict size $clusters] $cluster_cells [expr {$cluster_cells - 2}] \
-  [expr {$spare_area / double($dbu * $dbu)}] $fenced]
+  [expr {$spare_area / double($dbu * $dbu)}]]
 
 # Legalize
 detailed_placement
