@@ -12,6 +12,7 @@ COLUMN_LOGS := $(COLUMN_FLOW)/logs
 COLUMN_REPORTS := $(COLUMN_FLOW)/reports
 COLUMN_SETTINGS := flow/config.mk flow/column/config.mk
 COLUMN_SIGNOFF_OUT := build/signoff/epf_column
+COLUMN_SIGNOFF_CORES ?= 14
 
 .PHONY: column column-floorplan column-place column-ir-estimate column-early column-spares column-cts column-route \
         column-power-sources column-views column-views-commit column-equivalence column-own-checks column-signoff
@@ -183,7 +184,7 @@ column-own-checks: $(COLUMN_FLOW)/ir_eco.def $(COLUMN_FLOW)/ir_eco.v $(BUILD)/re
 
 # Whole sign-off of the derivative with the release bars and its own checks
 column-signoff: column column-views
-	@status=0; signoff run signoff/epf_column.toml --release --out $(COLUMN_SIGNOFF_OUT) || status=$$?; \
+	@status=0; signoff run signoff/epf_column.toml --release -j $(COLUMN_SIGNOFF_CORES) --out $(COLUMN_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) --no-print-directory column-own-checks || status=1; \
 	  exit $$status
 
