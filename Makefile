@@ -360,14 +360,17 @@ clock-report:
 # that run's drop, the block mask ECO of revision 1.1 on the drop ECO's layout, the spare cells on
 # the block mask ECO's, revision 1.2 as a metal-only change on the spare layout, and the scan and
 # hold recovery on that, whose hand-off views are built too. The 1.25 GHz grade is built beside that
-# chain, since it needs nothing of it. The five ECO layouts and the grade are then judged whole,
-# the recovery and the grade with the release bars, SIGNOFF_PARALLEL runs side by side with
+# chain, since it needs nothing of it. The column derivative, a new layout of revision 1.2, is
+# built beside the chain once the revision 1.2 netlist stands; its hot-spot stage takes a drop
+# run of its own. The five ECO layouts, the grade and the derivative are then judged whole, the
+# recovery, the grade and the derivative with the release bars, SIGNOFF_PARALLEL runs side by side with
 # SIGNOFF_CORES cores each. The grade's run waits for the chain, because it compares the grade's
 # floorplan with e02's. A whole run on all 15 cores held 11 to 28 GB (run rec1), each run's own
 # process about 10 GB of it, and four runs side by side ran out of the 48 GB, so no more than two
 # run at a time. The own checks of each layout run one after another once the runs have ended,
 # since they share the simulators' folders. The target fails when a verdict is FAIL or any own
-# check fails; each run and own check goes ahead whatever the others gave.
+# check fails; each run and own check goes ahead whatever the others gave. Last, the final DEF and
+# netlist of every layout of release 1.4 are compared with its checksums.
 SIGNOFF_OUT := build/signoff/epf
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 7
@@ -379,7 +382,7 @@ OWN_CHECKS := scan-sim-final xcheck-final floorplan-final clock-report-final clo
 
 # One configuration's run, its verdict's exit status kept for the summary
 # The folders are looked up when the recipe runs, since the ECO includes below set them.
-SIGNOFF_RUN_NAMES := epf_ir epf_block epf_spare epf_metal epf_recover epf_g125
+SIGNOFF_RUN_NAMES := epf_ir epf_block epf_spare epf_metal epf_recover epf_g125 epf_column
 SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(SIGNOFF_RUN_NAMES))
 signoff_folder_epf_ir = $(IR_SIGNOFF_OUT)
 signoff_folder_epf_block = $(BLOCK_SIGNOFF_OUT)
@@ -387,8 +390,10 @@ signoff_folder_epf_spare = $(SPARE_SIGNOFF_OUT)
 signoff_folder_epf_metal = $(METAL_SIGNOFF_OUT)
 signoff_folder_epf_recover = $(RECOVER_SIGNOFF_OUT)
 signoff_folder_epf_g125 = $(G125_SIGNOFF_OUT)
+signoff_folder_epf_column = $(COLUMN_SIGNOFF_OUT)
 signoff_bars_epf_recover = --release
 signoff_bars_epf_g125 = --release
+signoff_bars_epf_column = --release
 .PHONY: $(SIGNOFF_RUN_TARGETS)
 $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -406,10 +411,14 @@ signoff: final
 	  $(MAKE) --no-print-directory ir-eco || exit 1; \
 	  $(MAKE) --no-print-directory block-rtl block-synth block-eco || exit 1; \
 	  $(MAKE) --no-print-directory spare-eco || exit 1; \
-	  $(MAKE) --no-print-directory metal-rtl metal-synth metal-eco || exit 1; \
+	  $(MAKE) --no-print-directory metal-rtl metal-synth || exit 1; \
+	  $(MAKE) --no-print-directory column column-views > $(LOGS)/signoff_column_build.log 2>&1 & \
+	  column=$$!; \
+	  $(MAKE) --no-print-directory metal-eco || exit 1; \
 	  $(MAKE) --no-print-directory recover-eco || exit 1; \
 	  $(MAKE) --no-print-directory views VIEW_SOURCE=$(BUILD)/recover_eco.odb || exit 1; \
 	  wait $$grade || { tail -20 $(LOGS)/signoff_g125_build.log; exit 1; }; \
+	  wait $$column || { tail -20 $(LOGS)/signoff_column_build.log; exit 1; }; \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --keep-going $(SIGNOFF_RUN_TARGETS); \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/ir_eco SIGNOFF_OUT=$(IR_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks LAYOUT=$(BUILD)/block_eco SIGNOFF_OUT=$(BLOCK_SIGNOFF_OUT) \
@@ -418,10 +427,29 @@ signoff: final
 	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
 	  $(MAKE) --no-print-directory recover-own-checks || status=1; \
 	  $(MAKE) --no-print-directory g125-own-checks || status=1; \
+	  $(MAKE) --no-print-directory column-own-checks || status=1; \
+	  $(MAKE) --no-print-directory release-compare || status=1; \
 	  for run in $(SIGNOFF_RUN_NAMES); do \
 	    code=$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null || echo missing); \
 	    echo "signoff: $$run exit $$code"; [ "$$code" = 0 ] || status=1; done; \
 	  exit $$status
+
+# Released layouts against release 1.4
+# runs/release_1.4.sha256 holds the SHA-256 of the final DEF and netlist of r10, e01, e02, e03,
+# m01, p01 and the grade as release 1.4's run built them.
+RELEASE_SUMS := runs/release_1.4.sha256
+.PHONY: release-compare release-compare-bad
+release-compare:
+	sha256sum -c $(RELEASE_SUMS)
+
+# Change one byte of a copy of p01's netlist and expect the comparison to fail on it
+RELEASE_BAD := $(BUILD)/release_bad
+release-compare-bad:
+	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/build/flow
+	sed '0,/wire /s/wire /wire  /' $(BUILD)/recover_eco.v > $(RELEASE_BAD)/build/flow/recover_eco.v
+	grep 'recover_eco.v' $(RELEASE_SUMS) > $(RELEASE_BAD)/sums
+	@if (cd $(RELEASE_BAD) && sha256sum -c sums); then echo "release-compare-bad: a changed netlist passed"; exit 1; fi
+	@echo "release-compare-bad: the comparison failed on the changed netlist, as it must"
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \

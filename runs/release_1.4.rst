@@ -51,6 +51,37 @@ sign-offs side by side) and at most 1.3 GB of swap (11:55 to 12:05, while the ba
 checks and the chain's ECOs ran beside the grade's build). The clone's build folder took 50 GB of
 disk, the faults' copies included.
 
+Checksums of the released layouts
+---------------------------------
+
+The byte-for-byte comparison above set the clone's layouts beside the working tree's builds of the
+same commit, which shows that the build repeats, not that a released layout stays unchanged
+later. ``runs/release_1.4.sha256`` therefore holds the SHA-256 of every final DEF and netlist of
+release 1.4, taken from the clone's build of ``3537ce5`` before the clone was removed. ``make
+release-compare`` checks the working tree's builds against them with ``sha256sum -c`` and runs
+at the end of ``make signoff``, so that a later release compares its rebuilt layouts with release
+1.4's. ``make release-compare-bad`` changes one byte of a copy of p01's netlist and shows the
+comparison failing. At commit ``032b621`` the working tree's builds matched all 14 sums.
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+``build/flow/final.def``        0c2f3e7ee909686c4888fbefb0053db42dbadc9de51e796514b8182f9542b468
+``build/flow/final.v``          f923faf2db177bbd15983457b8e0e544c4e58cc1aa3a407db58186f6f2cad3f7
+``build/flow/ir_eco.def``       f1aab2b12dc4aa853c90d4d032d3dc5d1fbff4f502395a1c1975fac515e97ca8
+``build/flow/ir_eco.v``         f923faf2db177bbd15983457b8e0e544c4e58cc1aa3a407db58186f6f2cad3f7
+``build/flow/block_eco.def``    e8cdf8eb282cbf8cb877bc732fa2d79dd8cf9a93867dadb13be7d2a836ad95f9
+``build/flow/block_eco.v``      85db22ec3f43d0d3fa607c43141220bcd45275909795cc30f54e798b65c297c4
+``build/flow/spare_eco.def``    e100b7528cba129bb3b4aeea71ec695e751358541bb1298ce09de4e747477a0b
+``build/flow/spare_eco.v``      27c2b555f4f27eec702afee9d0353c9d8910e881046715ec9fdfa4db2dae7708
+``build/flow/metal_eco.def``    9ed3b1c96076b88f9954e31c698acf6ae66ff8b80e7ed417da58c7feb3e83b74
+``build/flow/metal_eco.v``      8402db44a7c7e8b8654c9c70bc0663f7e5020e518a474457e67d44ddb9e2ddbe
+``build/flow/recover_eco.def``  8c4d2d910ff3c175e9858b5c034b499c5674f835a770bd38c2cfaf24ec7f2a2b
+``build/flow/recover_eco.v``    fbbf0f17fb9c2fab279362b07d5834be724a69b01eff8434e6246f6af27c2292
+``build/g125/flow/final.def``   3a48a981c7ba195926ae0f4020f25792c5c3ccb705edbf09166e521a061ec664
+``build/g125/flow/final.v``     ce3060405b5f1929fb62b4f696b636d962041e26fdc5f38d491a4d760dd887db
+==============================  ================================================================
+
 First run, commit ``14cf0cf``
 -----------------------------
 
