@@ -182,7 +182,7 @@ function-ci: block-rtl metal-rtl g125-rtl
 	signoff run signoff/epf_g125.toml --only lock,design,bench --out build/signoff/function_g125
 
 # Test command of the continuous integration
-ci: tools-check function-ci flow-ci verify-ci g125-ci
+ci: tools-check function-ci flow-ci verify-ci g125-ci column-ci
 
 # Clock tree and repair at both corners
 cts: $(BUILD)/cts.def

@@ -15,7 +15,7 @@ COLUMN_SIGNOFF_OUT := build/signoff/epf_column
 COLUMN_SIGNOFF_CORES ?= 14
 
 .PHONY: column column-floorplan column-place column-ir-estimate column-early column-spares column-cts column-route \
-        column-power-sources column-views column-views-commit column-equivalence column-own-checks column-signoff
+        column-power-sources column-views column-views-commit column-equivalence column-own-checks column-signoff column-ci
 
 # Run a layout stage: $(call column_stage,OUTPUT,SCRIPT,INPUT,PREFIX,EXTRA_ENV)
 column_stage = @mkdir -p $(COLUMN_LOGS) $(COLUMN_REPORTS); echo "column $(1): log in $(COLUMN_LOGS)/$(1).log"; \
@@ -55,9 +55,10 @@ column-power-sources: column-ir-estimate
 	grep -c '"M9"' signoff/epf_column_power_sources.toml
 
 # Spare cell plan from the placed units
-$(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt &: $(call sums,$(COLUMN_FLOW)/placed.def scripts/spare_plan)
+$(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt &: $(call sums,$(COLUMN_FLOW)/placed.def scripts/spare_plan) \
+                  $(call values,COLUMN_SPARE_REACH)
 	@mkdir -p $(COLUMN_LOGS)
-	python3 scripts/spare_plan --pins $(COLUMN_FLOW)/placed.def $(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt \
+	python3 scripts/spare_plan --pins --reach=$(COLUMN_SPARE_REACH) $(COLUMN_FLOW)/placed.def $(COLUMN_FLOW)/spare_plan.tsv $(COLUMN_FLOW)/spare_plan.txt \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(COLUMN_LOGS)/spare_plan.log 2>&1 || { tail -20 $(COLUMN_LOGS)/spare_plan.log; exit 1; }
 	grep '^spare_plan: ' $(COLUMN_LOGS)/spare_plan.log
 
@@ -163,6 +164,12 @@ column-views-commit: column-views
 # Early sign-off run on the derivative's placement
 column-early: $(COLUMN_FLOW)/placed.def
 	signoff run signoff/epf_column.toml --early $(COLUMN_FLOW)/placed.def --out build/signoff/epf_column_early
+
+# The derivative through placement, for continuous integration
+# The chains are stitched only after the clock tree, so the floorplan check judges its floorplan
+# parts here.
+column-ci: column-place column-early
+	$(MAKE) --no-print-directory column-check-floorplan COLUMN_FLOORPLAN_ONLY=1
 
 # Equivalence of the derivative's final netlist with the revision 1.2 RTL
 column-equivalence: $(COLUMN_FLOW)/ir_eco.v $(METAL)/synth.v

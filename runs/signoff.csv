@@ -37,6 +37,27 @@ epf-block,setup_slack_ns,0.039825
 epf-block,synth_cells,51041
 epf-block,timed_endpoints,64272
 epf-block,wire_length_um,806040
+epf-column,bench_block_time_lane0,10
+epf-column,bench_block_time_lane1,8
+epf-column,bench_block_time_lane2,8
+epf-column,bench_block_time_lane3,8
+epf-column,bench_latency_cycles,7
+epf-column,bench_throughput,3.987
+epf-column,bench_virus_end_ns,4283.2
+epf-column,bench_virus_start_ns,727.2
+epf-column,cell_area_um2,10342.5
+epf-column,core_area_um2,62057.1
+epf-column,die_area_um2,64273.3
+epf-column,excepted_endpoints,4
+epf-column,exceptions,6
+epf-column,hold_slack_ns,0.012072
+epf-column,max_delays_ns,0.889
+epf-column,period_ns,0.889
+epf-column,power_mw,100.448
+epf-column,setup_slack_ns,0.080392
+epf-column,synth_cells,51229
+epf-column,timed_endpoints,64272
+epf-column,wire_length_um,888829
 epf-g125,bench_block_time_lane0,10
 epf-g125,bench_block_time_lane1,8
 epf-g125,bench_block_time_lane2,8
