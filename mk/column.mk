@@ -141,8 +141,15 @@ $(COLUMN_FLOW)/layout.png $(COLUMN_FLOW)/layout_clock.png &: $(call sums,$(COLUM
 	  || { tail -20 $(COLUMN_LOGS)/picture.log; exit 1; }
 	@test -s $(COLUMN_FLOW)/layout.png -a -s $(COLUMN_FLOW)/layout_clock.png || { echo "column: no picture written"; exit 1; }
 
+# Picture of the derivative with its spare cells in red
+$(COLUMN_FLOW)/layout_spares.png: $(call sums,$(COLUMN_FLOW)/ir_eco.def scripts/block_picture.py)
+	grep -oE '^ *- spare_\S+ \S+_ASAP7_75t_\S+ ' $(COLUMN_FLOW)/ir_eco.def | awk '{print $$2}' > $(COLUMN_REPORTS)/spare_cells.txt
+	$(PYTHON_EXE) scripts/block_picture.py $(COLUMN_FLOW)/ir_eco.def $(COLUMN_REPORTS)/spare_cells.txt $@ 900 \
+	  $(CELL_LEFS) $(MACRO_LEFS) > $(COLUMN_LOGS)/layout_spares.log 2>&1 || { tail -20 $(COLUMN_LOGS)/layout_spares.log; exit 1; }
+	grep '^block_picture: ' $(COLUMN_LOGS)/layout_spares.log
+
 # The derivative's layout
-column: $(COLUMN_FLOW)/ir_eco.def $(COLUMN_FLOW)/ir_eco.gds $(COLUMN_FLOW)/layout.png
+column: $(COLUMN_FLOW)/ir_eco.def $(COLUMN_FLOW)/ir_eco.gds $(COLUMN_FLOW)/layout.png $(COLUMN_FLOW)/layout_spares.png
 
 # Hand-off views of the derivative
 # The views are built by the same rules as p01's, into build/column/flow/views/ir_eco, and

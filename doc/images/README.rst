@@ -26,3 +26,8 @@ Generated files, committed as made and not edited:
   and hold recovery p01, made at commit ``7bd120a`` with the fill joined as in ``2ef146f``, with
   the 2,113 flops whose SI link changed in blue and the 144 hold buffers that stay on chain links
   in red.
+- ``layout_c02.png``: ``make column`` (``scripts/block_picture.py``) from the final DEF of the
+  column derivative's layout c02, made at commit ``e263ea9`` (run col2), with its 2,124 spare
+  cells in red.
+- ``ir_margin_map_c02.png``: ``make signoff-figures`` on the whole sign-off run col2 of c02, as
+  above.
