@@ -529,3 +529,119 @@ names the check or run that covers each row, and gives a result only where that 
        the mean at SS (m01 10.0 ps) and 13.2 ps at FF (13.1 ps), and the scan shift and capture
        pass on all 16 chains (record Scan and hold recovery (p01), sections The restitch and p01
        against m01).
+
+
+Column derivative review
+------------------------
+
+The plan of the column derivative, a layout of revision 1.2 in a 2:3 outline with the lanes on the
+south and north edges (Kempten-EPF specification, Column derivative), was checked against the
+requirements and against p01 by working concrete cases through it. Rows R36 to R40 are its
+findings. Each was fixed in the plan before the first layout was placed. The last column names the
+check or run that covers each row and gives what the floorplan trials c01a to c01g and the clock
+trials A to G on c01d have shown (record Column derivative), and then what the check showed on
+the layout c02, judged by the whole sign-off run col2 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - p01's latest registers are lane 3's reorder-buffer entries, 4.8 ps inside the 350 ps
+       insertion limit, and p01's trunk costs about 0.39 ps a µm at SS. The first plan put the
+       reorder buffers 20 to 30 µm further from the clock pin with p01's tree, about 8 ps more, so
+       the latest register would arrive near 353 ps. It also hung all 72 clock gates on the north
+       tap, although 8 of them gate the banks' RMW registers, which would then sit about 250 µm of
+       tree beyond it.
+     - high
+     - The trunk gets stages of the derivative's own in the central column. The reorder buffers'
+       64 gates are grouped by lane on gate taps fed from the channel stage, one stage from the
+       root, and the 8 RMW gates hang on the gate taps of their bank pairs. Each entry's registers
+       are to be kept together, and the insertion is judged at the first clock tree.
+     - The own clock report on the first clock tree and on the final layout (insertion at most
+       350 ps, skew at most 80 ps, port registers within 30 ps). Entries kept together by fences
+       of their own cost 313 ps at placement (c01a), so the entries are left to the placer, and
+       in c01d an entry's registers spread over a median of 210 µm against p01's 101 µm. In clock
+       trial A the tree from a gate to its latest register took 100.9 ps against p01's 78.4 ps,
+       and the gated branches of the reorder buffers ended latest. Over trials A to G the routed
+       ECO's mean arrival at SS came to 348.8 to 360.5 ps. On c02 the project clock report fails:
+       the latest register arrives at 364.9 ps at SS on col2's parasitics, with a mean of
+       350.5 ps, and the latest registers are the reorder-buffer entries and lane 1's out_data
+       registers. The skew (35.7 ps at FF) and the port registers (within 16.9 ps) are within
+       their limits. The miss is an open row of ``signoff/pending``.
+   * - R37
+     - The first plan gave the north region about 60 µm, about 10,300 µm² of rows after the
+       split-horizon tables. Its reorder-buffer, retire, output and skid flip-flops with their
+       selects need about 5,900 µm², 57% before clock, repair, hold and spare cells, while the
+       40 µm south region would sit near 15%. Cells spill into the pair channels and the central
+       column, the entries spread, and the region's load density rises to about 3 W/mm².
+     - high
+     - The regions are sized from their cell area, with 22.14 µm for the south region, 35.07 µm
+       for the central channel and 80.43 µm for the north region, which the cells planned there
+       fill to about 41%.
+     - The floorplan check's region figures and the placement's density and congestion, then the
+       drop map. The floorplan of c01d has the heights of the fix. The trials that fenced the
+       reorder buffers into the north region (c01a, c01a', c01b, c01e and c01g) overfilled the
+       routes, up to 1,404% over capacity near the central column, and missed setup by 128.8 to
+       868 ps at global routing (c01a by 313 ps at placement already). In c01d, which was taken, the
+       placer puts the reorder buffers, egress units and configuration unit around the crossbar,
+       and the entries spread as this row foresaw. The drop
+       estimate at placement reads 1.17% on VDD and 1.25% on VSS against 2.0%. On c02 sign-off
+       ir reads 1.28% on VDD and 0.98% on VSS (col2), 1.61% and 1.22% at 1.25 times virus power,
+       and the hot-spot stage found no window above 90% of its goal of 1.6%. The worst VDD point
+       lies at (155.7, 159.0) µm, near the east pair channel at the foot of the north row.
+   * - R38
+     - Every released configuration takes its bump feed points from
+       ``signoff/power_sources.toml``, written for the 310 × 207 µm die. For the 207 × 310 µm die a
+       third of the points lie beyond the east edge and the bump rows at 225 and 275 µm get none,
+       so the ir check fails. Writing the shared file again breaks the ir checks of the released
+       configurations.
+     - medium
+     - The derivative's drop estimate writes a feed-point file of its own
+       (``signoff/epf_column_power_sources.toml``, ``make column-power-sources``), which only
+       epf-column includes.
+     - Sign-off ir of epf-column, and the released configurations' ir in a release run. The file
+       holds the 12 bumps of each rail on the 4 by 6 grid, 150 points on VDD and 165 on VSS, and
+       the drop estimate of c01d that wrote it reads 1.17% and 1.25%. The shared file is
+       unchanged. On c02 epf-column's sign-off ir passed with the derivative's file, at 1.28% on
+       VDD and 0.98% on VSS (col2).
+   * - R39
+     - e03's spare flip-flops are dont_touch, and a dont_touch flip-flop stops the tree builder.
+       e03 added its spares after routing, but the derivative places its spares with the design,
+       before the clock tree.
+     - medium
+     - The spare gates and ties go in with the design after placement
+       (``flow/column/spares.tcl``). The spare flip-flops are added only after the clock tree is
+       built (``flow/column/spare_flops.tcl``).
+     - The derivative's clock tree stage, and the floorplan check's spare rules on the final
+       layout. In c01d the tree was built with the spare gates in place, and the 105 spare
+       flip-flops were added after it, 1,890 spare cells and 205.2 µm² in all. The 25 µm rule
+       then failed on a port buffer that the clock tree stage had added, out_ready[2]'s at
+       50.6 µm from the nearest cluster. The spare plan now also keeps the places of the port
+       buffers in reach. On c01 (112 clusters) two cells stood 25.2 and 25.1 µm from a cluster
+       (col1). c02's plan puts every cell within 23 µm of a cluster, with 118 clusters and 2,124
+       spare gates and ties, and its 118 spare flip-flops were added after the tree. The
+       floorplan check still fails on one cell: rebuffer2170, which a later stage moved 14 µm,
+       stands 27.2 µm from the nearest cluster. Every other spare rule passes.
+   * - R40
+     - The first plan left the scan stitch to the base placement script, which stitches slices
+       after global placement and ends the chains at the south edge. That is m01's method, which
+       left about 2,140 hold buffers on SI pins against the target of 300, and the chain ends
+       would lie about 200 µm from the scan ports on the west edge.
+     - medium
+     - The chains are stitched along the clock tree's leaves after the tree is built, as a stage
+       of the derivative's own (``flow/column/scan_stitch.tcl``), and the base stitch is skipped.
+     - The hold census of the final layout (at most 300 on SI pins and 2,300 in all) and the scan
+       shift and capture simulation. In c01d the 16 chains hold 913 to 914 flip-flops, and of
+       their 14,604 links 13,664 share a leaf, 727 the leaf's parent and 213 neither, with
+       43,662 µm from flop to flop. The hold census after the clock tree stage counts 84 buffers
+       on SI pins and 1,834 in all. On c02 the scan shift and capture pass on 16 chains of 913 to
+       914 flip-flops, with 14,620 captures predicted. The hold census counts 186 buffers on SI
+       pins, within the target of 300, and 2,503 in all, over the target of 2,300, mostly on the
+       lane ports (1,089 on in_desc into the ingress registers fenced at the south edge) and on
+       register D pins.

@@ -457,3 +457,82 @@ bits 63 and 62 set there is a routed lookup. Follow these rules:
 - Do not count on hairpin copies in a 1.25 GHz pipe. g03 carries revision 1.1 and suppresses a
   routed copy on its source port like any other copy, so the routed copies that should leave
   through their source port are lost.
+
+
+Column derivative
+-----------------
+
+Some switches stand the stages of an egress pipe in a column, with the replication engine south of
+the block, the egress queue manager north of it and the pipe's clock spine ending at the block's
+southwest corner. For that slot there is a derivative of revision 1.2, the layout c02
+(Kempten-EPF specification, Column derivative). It has p01's function, ports, clocks and modes in
+an outline of about 2:3 with the lanes on the south and north edges. Its whole sign-off run col2
+passed with the release bars, but its own clock report misses the insertion limit (364.9 ps at
+SS against 350 ps), and it has not been released or handed off. Its views are committed in
+``views/column/`` from c02:
+
+- ``epf.lef``, the abstract with the derivative's pins, outline and obstructions,
+- ``epf_slow.lib``, ``epf_typical.lib`` and ``epf_fast.lib``, the Liberty models at SS, TT and FF,
+- ``epf_scan_chains.txt``, the order of the 16 scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - p01
+     - Column derivative
+   * - Die
+     - 310.338 × 207.36 µm, 64,351.7 µm², core 2.16 µm inside
+     - 207.36 × 309.96 µm, 64,273.3 µm², core 2.16 µm inside
+   * - Lane inputs
+     - west edge on M4, lanes 0 to 3 from south to north
+     - south edge on M5, lanes 0 to 3 from west to east
+   * - Lane outputs
+     - east edge on M4, lanes 0 to 3 from south to north
+     - north edge on M5, lanes 0 to 3 from west to east
+   * - clk and scan_clk
+     - west edge, clk 4.1 µm above the southwest corner, scan_clk 1 µm above it
+     - the same
+   * - test_mode, rst_n, scan_en and the scan ports
+     - south edge on M5, chains from west to east
+     - west edge on M4, chains from south to north
+   * - Bumps
+     - 6 columns by 4 rows, 12 a rail
+     - 4 columns by 6 rows, 12 a rail
+   * - Scan chains
+     - 16 chains of 913 to 915 flip-flops
+     - 16 chains of 913 or 914 flip-flops, stitched anew (c02)
+   * - Views
+     - ``views/``
+     - ``views/column/`` (``epf.lef``, ``epf_slow.lib``, ``epf_typical.lib``, ``epf_fast.lib``,
+       ``epf_scan_chains.txt``)
+   * - Sign-off configuration
+     - ``signoff/epf_recover.toml`` (epf-recover)
+     - ``signoff/epf_column.toml`` (epf-column)
+
+The port names, widths and directions are p01's, and so are the lane budgets (355 ps of input delay
+and 445 ps of output delay at 889 ps, from the mean clock arrival at the port registers), the clock
+targets, the power rules, the test modes, the reset and the configuration rules of these notes.
+Each lane's pins stand in its quarter of the edge (50.76 µm). Place the block with its south edge
+against the replication engine and its north edge against the egress queue manager, so that the
+lanes line up from west to east. The LEF gives each pin's layer and place. The bumps lie on the
+same 50 µm grid, counted from the lower-left corner of the derivative's die with VDD where i + j is
+even, and the chip's bump grid must meet them at the derivative's positions, not at p01's.
+
+The derivative is a layout of its own, so the chip must take its timing and its scan from its own
+views:
+
+- Time a column pipe with the derivative's Liberty models in ``views/column/``, not with
+  p01's. Their arcs come from the derivative's layout and include its own insertion delay.
+- Build the scan patterns from ``views/column/epf_scan_chains.txt``. The chains were stitched along
+  the derivative's clock tree, so their flops and order differ from p01's, and patterns made for
+  p01 load the wrong flops.
+- Place and route the block with ``views/column/epf.lef``, whose pins, outline and obstructions
+  are the derivative's.
+
+``make column-views`` builds the views from the derivative's final database into
+``build/column/flow/views/ir_eco``, and ``make column-views-commit`` copies the abstract, the three
+Liberty files and the chain order into ``views/column/``. Sign-off of epf-column compares the
+committed files with the ones just built, as it does for p01. The views of c02 were committed at
+``e263ea9``, the commit that col2 judged.

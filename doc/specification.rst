@@ -22,8 +22,10 @@ This document describes revision 1.2, in which a routed copy can leave on the po
 (see `Revision 1.2`_). Revision 1.1 added the block mask to release 1.0 (see `Revision 1.1`_) and
 has a speed grade for pipes clocked at 1.25 GHz (see `Speed grade 1.25 GHz`_). The 1.125 GHz
 hand-off layout p01 carries revision 1.2 with its scan chains restitched and most scan hold buffers
-removed (see `Scan and hold recovery`_). The figures measured so far come from the layouts of
-release 1.0, unless a section names a later run.
+removed (see `Scan and hold recovery`_). A derivative of revision 1.2 in a 2:3 outline, for pipes
+whose stages stand in a column, has been built as the layout c02 and judged by its whole sign-off
+run col2, but not released (see `Column derivative`_). The figures measured so far come from the
+layouts of release 1.0, unless a section names a later run.
 
 RTL freeze
 ----------
@@ -804,6 +806,452 @@ registers, masks and replay queues stay idle. The removal is expected to save ab
 The saving is set against the removed buffers' share of m01's per-instance power, which is 0.158 mW
 in m01's sign-off power run met_power. The case against a target of 99.0 mW is row R34 of the
 design review (Kempten-EPF design review, Scan and hold recovery review).
+
+
+Column derivative
+-----------------
+
+In some switches the stages of an egress pipe stand in a column. The replication engine then lies
+south of this block and the egress queue manager north of it, and the pipe's clock spine ends at
+the block's southwest corner. The column derivative is a layout of revision 1.2 for that slot. It
+has the function, ports (names, widths and directions), clocks, modes, port budgets and locked
+limits of p01 and keeps p01's die area goal, but its outline is about 2:3 with the long side
+north-south, and the lane inputs enter on the south edge and the lane outputs leave on the north
+edge. It is a new layout from the revision 1.2 netlist, not an ECO, and the RTL is not changed.
+p01, the grade and the earlier layouts are not changed by it.
+
+A standard-cell layout cannot be given a quarter turn, because the rows, the routing directions
+and the macros' M4 pins keep their orientation, and a mirror of p01 keeps the lanes on the west and
+east edges. The floorplan, pins, grid and clock tree are therefore designed again. The
+derivative's layouts are named c01 onwards and its floorplan trials c01a to c01g (record Column
+derivative, ``runs/column.rst``). They are not the clock tree trials c01 to c05 of
+``runs/clock_tree.rst``.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The short side keeps p01's 207.36 µm, so the core is 203.04 µm wide, which is 3,760 sites of
+0.054 µm, and lies 2.16 µm inside the die on each side as in p01. The die area goal of at most
+64,352 µm² then allows a die 310.34 µm high and a core of at most 306.02 µm. Rounded down to whole
+row pairs of 0.54 µm, the core is 566 pairs (1,132 rows) or 305.64 µm high. The floorplan takes
+the core from ``flow/column/config.mk`` (COLUMN_CORE_WIDTH, COLUMN_CORE_HEIGHT), and each
+flip-flop counts at the area of its scan flip-flop, as in p01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Standard cells, flip-flops as scan flip-flops
+     - 8,926 µm²
+   * - Tap cells
+     - 220 µm²
+   * - Macros
+     - 23,748 µm²
+   * - Spare cells
+     - 205.2 µm² in the plan of c01d
+   * - Core
+     - 203.04 × 305.64 µm, 62,057 µm²
+   * - Die
+     - 207.36 × 309.96 µm, 64,273 µm², aspect 0.669
+   * - Utilization at floorplan
+     - 53.01% without the spares, 53.34% with c01d's spares
+   * - Utilization of the final layout
+     - 55.49% (c02, col2)
+
+The utilization must lie in the band of 52.5% to 56% with the spare cells counted.
+
+Pin plan
+~~~~~~~~
+
+The lane pins stand on M5, whose tracks run north-south and end at the south and north edges.
+Each lane takes a quarter of the core's width (50.76 µm), and within a quarter the pins are spread
+evenly in the order given below. The south edge carries 264 pins and the north edge 520, the
+counts that p01 has on its west and east edges, on the same 207.36 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 52
+
+   * - Edge
+     - Ports
+     - Layer
+     - Order
+   * - South
+     - in_valid, in_desc and in_ready of lanes 0 to 3 (264 pins)
+     - M5
+     - lanes 0 to 3 from west to east, each lane as in_valid, in_desc from bit 0 up, in_ready,
+       about 0.77 µm apart
+   * - North
+     - out_valid, out_ready and out_data of lanes 0 to 3 (520 pins)
+     - M5
+     - lanes 0 to 3 from west to east, each lane as out_valid, out_ready, out_data from bit 0 up,
+       about 0.39 µm apart
+   * - West
+     - clk and scan_clk
+     - M4
+     - clk 4.1 µm above the southwest corner, scan_clk 1 µm above it
+   * - West
+     - test_mode, rst_n and scan_en
+     - M4
+     - in that order, from 3 µm above clk, 2 µm apart
+   * - West
+     - scan_in and scan_out of chains 0 to 15 (32 pins)
+     - M4
+     - chains from south to north, each chain's two ports 1 µm apart, spread over the parts of
+       the edge that no macro covers: chains 0 and 1 below bank 5, 2 to 8 beside the central
+       channel and 9 to 15 above table 0
+
+The derivative's floorplan check (``make column-check-floorplan``) requires clk within 5 µm of the
+southwest corner, every lane pin on its edge and in its lane's quarter, and the chains' ports in
+order from south to north. Hold at the ports is checked with zero minimum port delay, as in p01.
+
+Regions and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   north: out lanes 0 to 3 from west to east
+   +------------------------------------------------------------------+
+   |           output registers and skid buffers by lane              |
+   | [SH0]            [SH1]                      [SH2]          [SH3] |
+   +-------------------------+------------+---------------------------+
+   | [B1 MY]  ch  [B0 R0]    |            |    [B3 MY]  ch  [B2 R0]   |
+   |------------ central channel: crossbar and slot registers --------|
+   | [B5 R180] ch [B4 MX]    |   column   |    [B7 R180] ch [B6 MX]   |
+   +-------------------------+------------+---------------------------+
+   | ingress units and replay queues, fenced by lane quarter          |
+   +------------------------------------------------------------------+
+   clk at the southwest corner
+   south: in lanes 0 to 3 from west to east
+
+The banks keep p01's arrangement, two rows of four upright banks in facing pairs, with every bank's
+read data facing the central channel. The pairs stand flush with the core's west and east edges.
+Each pair channel (ch in the sketch) is 17.50 µm wide and holds its pair's request registers, half
+select, reduction and RMW logic. The central column between the two pairs is 35.04 µm wide (x 86.16
+to 121.20 µm). Each lane's split-horizon table stands just above the north row, at y 229.5 µm, in
+its lane's quarter of the north region. Lanes 0 and 1 put their tables at the west end of their
+quarters and lanes 2 and 3 at the east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+   * - North
+     - B1, B0, B3, B2
+     - MY, R0, MY, R0
+   * - South
+     - B5, B4, B7, B6
+     - R180, MX, R180, MX
+   * - Tables
+     - SH0, SH1, SH2, SH3
+     - MY, MY, R0, R0
+
+The bank rows and the central channel take 84 + 35.07 + 84 = 203.07 µm of the core's height, which
+leaves 102.57 µm for the regions south and north of them. Their heights follow from the cells that
+were planned for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Region
+     - Height (y)
+     - Planned cells and derivation
+   * - North
+     - 80.43 µm (227.37 to 307.80)
+     - the reorder buffers' 8,192 data flip-flops and the 2,048 retire, output and skid
+       flip-flops with their selects, about 5,900 µm², which fill about 41% of its rows once the
+       tables and their halos are taken out
+   * - Central channel
+     - 35.07 µm (108.30 to 143.37)
+     - the crossbar and slot registers, as in p01
+   * - South
+     - 22.14 µm (2.16 to 24.30)
+     - the ingress units, replay queues, scheduler and configuration unit, about 1,300
+       flip-flops, in 41 row pairs. A fence band of 17.9 µm lies between a 3.24 µm port strip
+       along the south edge and the south row's 1 µm halo
+
+The placement trials changed what the north region holds (``runs/column.rst``, section Floorplan
+trials). Every floorplan that fenced the reorder buffers into the north region overfilled the
+routes around the north row, whether the crossbar stood in the central channel or north of the
+north row, and a configuration unit fenced into the southwest corner missed setup by 198 ps on its
+paths to lane 3's egress unit. In the floorplan that was taken (c01d), only each lane's ingress
+unit and replay queue are fenced, into the lane's quarter of the south region. The placer puts the
+reorder buffers, the egress units and the configuration unit around the crossbar, in the central
+channel, the central column and the pair channels. The north region holds the output registers,
+the skid buffers and the tables, and it is filled far below the 41% that it was sized for.
+
+A fence keeps every other cell out of its area. The lane fences therefore stop 3.24 µm above the
+core's south edge, which leaves a strip for the port buffers of the lane inputs, and lane 0's
+fence leaves the 10.8 µm at the southwest corner to the clock mux. Without that room the placer
+pushed the port buffers and the clock mux about 35 µm away, which cost 41 ps before the trunk. The
+fences are lifted once placement is done, before the spare cells go in.
+
+North-row crossing
+~~~~~~~~~~~~~~~~~~
+
+With the reorder buffers in the north region, the lane results leave the central channel through
+the central column and cross the north row. The crossing carries about 800 wires, the eight 64-bit
+slots and the 256 descriptor bits that the reorder buffers take from the south region. Over a bank
+only M5 to M7 are free, because the macros' obstructions reach M4, while the central column alone
+offers about 1,100 free M5 and M7 tracks once the core straps are counted. The count fits, but the
+placed trials did not. In c01a' the repeaters on the crossing stacked up in the north row's
+channels, about 10,400 of its 17,831 repeaters in the band of the north row, and the wires fanned
+out into the four lane quarters where they left the column at the top of the north row. Global
+routing then found 40% of the die over its capacity, up to 1,210% at the central column's
+north-east corner. Fences lifted after the timing-driven global placement (c01e) and the crossbar
+moved north of the north row (c01g) failed in the same way. In c01d the reorder buffers take the slots where they arrive, and global
+routing left 123 gcell edges over the adjusted capacity, all within the router's reserve.
+
+Clock trunk
+~~~~~~~~~~~
+
+clk enters on the west edge 4.1 µm above the southwest corner, where the pipe's clock spine ends,
+and epf_clock_mux stands in the corner that the fences leave free. The banks leave no room along
+the core's west and east edges, so the trunk runs from the mux's root buffer to stages in the
+central column. It keeps p01's rule of double width and double spacing on M6 and M7, and its
+buffers are placed by script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 12 42
+
+   * - Stage
+     - Place
+     - Fed from
+     - Feeds
+   * - Root
+     - beside the clock mux at the southwest corner
+     - clock mux
+     - the lower and channel stages
+   * - Lower
+     - central column, middle of the south row (y 75 µm)
+     - root
+     - the register taps of the south region and of the south halves of the west pair, the
+       column and the east pair
+   * - Channel
+     - central column, south edge of the central channel (y 110 µm), clear of the crossbar
+     - root
+     - the reorder buffers' gate taps, the upper stage and the north stage
+   * - Upper
+     - central column, middle of the north row (y 177 µm)
+     - channel
+     - the register taps of the north halves of the west pair, the column and the east pair
+   * - North
+     - central column, 12 µm above the north row (y 239 µm)
+     - channel
+     - a register tap in each lane's quarter of the north region (y 268 µm)
+
+The clock gates are cut into groups of at most 16 by lane, so that the 16 entry gates of a lane's
+reorder buffer share a gate tap, and the 8 RMW gates hang on gate taps of their bank pairs. The
+SRAM clock pins are taken off the tree and fed about 50 ps ahead of the register leaves as in p01,
+the banks from the lower and upper stages and the tables from the north stage.
+
+The root lies about 205 µm of Manhattan distance from the channel stage, and the outer taps of the
+north region about 440 µm from the clock pin. The core's far corner is about 510 µm from the pin,
+as p01's is. The latest registers are the reorder-buffer entries, which in c01d lie up to about
+400 µm from the pin (lane 3's entries reach x 171 µm and y 229 µm). p01's trunk costs about 0.39 ps a µm at
+SS, and its latest register, an entry of lane 3's reorder buffer, arrives at 345.2 ps (run rec1),
+4.8 ps inside the limit of 350 ps. The derivative's trunk to the reorder buffers is shorter, but
+their entries are not kept together. An entry's registers spread over a median of 210 µm against
+p01's 101 µm, and the tree from a gate to its latest register takes 100.9 ps against p01's 78.4 ps
+(trial A). The gated branches of the reorder buffers therefore end latest, and their gate taps hang
+on the channel stage, one stage from the root. In the clock trials the routed ECO's mean arrival
+at SS came to 348.8 to 360.5 ps, against p01's mean of 333.5 ps (``runs/column.rst``, section
+Clock trials). c02 takes trial E's plan, and its latest register arrives at 364.9 ps at SS, with a
+mean of 350.5 ps (col2), so the insertion limit is missed by 14.9 ps. The latest registers are the
+reorder-buffer entries and lane 1's out_data registers.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The bumps lie on p01's grid at (25 + 50i, 25 + 50j) µm from the die's lower-left corner, VDD where
+i + j is even, each with a 16 µm pad. The 207.36 × 309.96 µm die holds i = 0 to 3 and j = 0 to 5,
+which is 24 bumps, 12 a rail. The straps are those of `Grid`_, so the M9 straps, with both rails'
+straps under every pad, now run along the die's long side.
+
+The released configurations share ``signoff/power_sources.toml``, whose feed points follow p01's
+die. The derivative therefore has a feed-point file of its own,
+``signoff/epf_column_power_sources.toml``, which only its sign-off configuration reads. ``make
+column-power-sources`` writes it from the drop estimate of the derivative's placement, and you must
+write it again whenever the outline changes. It holds 150 points on VDD and 165 on VSS. The drop
+estimate at placement of c01d reads 1.17% on VDD and 1.25% on VSS, within the 2.0% that `Budget`_
+allows before freeze. After routing, the base drop ECO runs on the derivative's own hot spots,
+with timing closed on the same database, and its goal is 1.6% per rail at virus power. On c02 the
+routed layout read 1.28% on VDD and 0.98% on VSS, below 90% of the goal, so the stage found no hot
+spot and changed nothing. The worst VDD point lies at (155.7, 159.0) µm, near the east pair
+channel at the foot of the north row.
+
+Scan stitch
+~~~~~~~~~~~
+
+The base flow stitches the chains after the first global placement (see `Test`_). The derivative
+skips that step and stitches its 16 chains after the clock tree is built, along the tree's leaves,
+so that the two flip-flops of a link share the clock down to a leaf or the leaf's parent wherever
+a chain's length allows. This is the rule of `Scan and hold recovery`_, applied from the start.
+The flip-flops are dealt into chains from south to north by the height of their parent groups and
+leaves, in the order of the scan ports on the west edge. Each chain is then ordered from its
+scan_in port to its scan_out port, with the legs to the ports weighted three times, so that it
+starts and ends near its ports.
+
+Each chain holds 913 or 914 flip-flops. A synchronizer's second stage follows its first, and the
+spare flip-flops stay off the chains. Each chain's last flip-flop drives its scan_out port through
+an AND gate with test_mode, as in p01. The chain order is one of the derivative's views.
+
+Spares
+~~~~~~
+
+The spare clusters follow e03's rule (see `Spare cells`_). Each unit instance gets one cluster for
+about every 600 of its cells, and at least one, and clusters are added where a standard cell or the
+place of a signal pin's port buffer lies more than 25 µm from a cluster. The spare gates and ties
+go in with the design right after placement, and their tie nets are routed with it. The spare
+flip-flops are dont_touch, and a dont_touch flip-flop stops the tree builder, so they are added
+only after the clock tree is built. The plan of c01d, made before the port buffers were held in
+reach, had 105 clusters of 18 cells, which is 1,890 cells and 205.2 µm². c02's plan adds clusters
+wherever a cell or a pin's buffer lies more than 23 µm from a cluster
+(``scripts/spare_plan --pins --reach=23``, COLUMN_SPARE_REACH in ``flow/column/config.mk``), so
+that a cell moved by a later stage still lies within 25 µm. It has 118 clusters, with 2,124 spare
+gates and ties and 118 spare flip-flops.
+
+Building and sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make column`` builds the derivative in ``build/column/flow`` from the revision 1.2 netlist
+(``build/metal/synth.v``). The scripts in ``flow/column`` make its floorplan, pins, fences and grid,
+its clock plan, its spare cells and its scan stitch. Every other stage runs the base flow's script
+with the settings of ``flow/column/config.mk``. The derivative is judged by its own sign-off
+configuration (``signoff/epf_column.toml``, name epf-column) on the revision 1.2 copy, its bench
+and its netlist. The configuration's ``[frozen]`` table takes p01's DEF as the start and keeps only
+its ports. ``make column-signoff`` runs it with the release bars, together with the own checks
+(``make column-own-checks``). The views are built into ``build/column/flow/views/ir_eco`` and
+committed under ``views/column/`` (see the Kempten-EPF integration notes, Column derivative).
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative must meet the locked limits of every 1.125 GHz layout and the targets below. p01's
+figures come from its whole sign-off run rec1 and the own checks on it, and c02's from its whole
+sign-off run col2 and the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 19 21 18
+
+   * - Target
+     - Limit
+     - p01
+     - c02
+     - Judged by
+   * - Outline
+     - about 2:3 with the long side north-south, die at most 64,352 µm², utilization at floorplan
+       52.5% to 56% with the spares
+     - 310.338 × 207.36 µm, 64,351.7 µm², 52.96%
+     - 207.36 × 309.96 µm, 64,273.3 µm², 55.49% at the final layout
+     - ``make column-check-floorplan``, sign-off goals
+   * - Pins
+     - lane inputs south and lane outputs north, lanes 0 to 3 from west to east, clk within 5 µm
+       of the southwest corner
+     - lanes on the west and east edges, clk 4.1 µm above the southwest corner
+     - lanes on the south and north edges, clk 4.1 µm above the southwest corner
+     - ``make column-check-floorplan``
+   * - Clock period at SS
+     - 889 ps, no negative setup slack
+     - +43.2 ps (func)
+     - +91.1 ps (func)
+     - sign-off slack
+   * - Hold at every corner
+     - no negative slack
+     - +6.5 ps (FF)
+     - +11.5 ps (FF)
+     - sign-off slack
+   * - Clock insertion delay
+     - at most 350 ps at SS
+     - 345.2 ps latest, 333.5 ps mean
+     - 364.9 ps latest, 350.5 ps mean, missed
+     - project clock report
+   * - Clock skew
+     - at most 80 ps
+     - 21.7 ps at SS
+     - 26.7 ps at SS
+     - project clock report
+   * - Registers on port paths
+     - within 30 ps of the mean
+     - 13.2 ps (FF)
+     - 16.9 ps (FF)
+     - project clock report
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 32.8 ps
+     - 26.6 ps
+     - project clock report
+   * - SLVT share
+     - at most 25% of instances
+     - 3.8%
+     - 5.0%
+     - project clock report
+   * - Static IR drop at virus power
+     - 2.4% per rail, and 1.6% after the hot-spot stage
+     - VDD 1.55%, VSS 1.36%
+     - VDD 1.28%, VSS 0.98%
+     - sign-off ir and goals
+   * - Static IR drop at 1.25 times virus power
+     - 3% per rail
+     - VDD 1.94%, VSS 1.70%
+     - VDD 1.61%, VSS 1.22%
+     - ``make signoff-figures``
+   * - Hold buffers on scan SI pins
+     - at most 300
+     - 191
+     - 186
+     - hold census beside p01's
+   * - Hold buffers in all
+     - at most 2,300
+     - 2,026
+     - 2,503, missed
+     - hold census beside p01's
+   * - Spare cells
+     - every standard cell within 25 µm of a cluster
+     - m01's clusters, farthest cell 23.5 µm (met1)
+     - 118 clusters, rebuffer2170 27.2 µm away, missed
+     - floorplan check with the spare rules
+   * - Scan
+     - shift and capture of all 16 chains pass
+     - 913 to 915 flops, 14,620 captures predicted
+     - 913 to 914 flops, 14,620 captures predicted, pass
+     - ``make scan-sim-final``
+   * - Power at the virus workload, SS
+     - recorded beside p01's
+     - 99.36 mW
+     - 101.10 mW
+     - sign-off power
+   * - Throughput
+     - at least 3.5 copies a cycle
+     - 3.987
+     - 3.987
+     - sign-off goals
+   * - Latency
+     - at most 8 cycles
+     - 7
+     - 7
+     - +test=latency, sign-off goals
+   * - Cells
+     - at most 100,000 synthesized
+     - 51,229
+     - 51,229
+     - sign-off size
+   * - Routing
+     - no overflow, no violation
+     - none
+     - none
+     - sign-off routing
+
+The case for each rule of the derivative that differs from p01's is given in the design review
+(Kempten-EPF design review, Column derivative review).
 
 
 Function

@@ -30,3 +30,5 @@ g03,final,16,50980,63273,47.3,0.0,10.1,0,0,62134,54.85,1.49,1.41,g125.rst,g02 wi
 e03,spare_eco,16,51041,65798,39.7,0.0,10.2,0,0,62134,55.27,1.55,1.36,revision_1_2.rst,120 spare clusters (1920 spares and 240 ties) on e02 in fill among each unit's cells; only the tie nets routed with every other net held; slacks from sign-off; SIGNOFF PASS (run spr1)
 m01,metal_eco,16,51229,65798,39.5,0.0,10.2,0,0,62134,55.27,1.56,1.36,revision_1_2.rst,revision 1.2 as a metal-only ECO on e03: 12 spares gate each lane's bit-4 decode lines with the routed flag; 35 nets rerouted on M2 to M4 and nothing from M5 up changed; slacks from sign-off; SIGNOFF PASS (run met1); hand-off layout
 p01,recover_eco,16,51229,63851,43.2,0.0,6.5,0,0,62134,55.04,1.55,1.36,recover_p01.rst,scan and hold recovery on m01: 274 chain links that need delay mended by 149 local moves; 2113 links changed and 1947 hold buffers removed (hold census 3973 to 2026; 191 on SI pins); 2125 nets routed with every other net held; no cell moved; slacks from sign-off; SIGNOFF PASS (run rec1); hand-off layout of release 1.4
+c01,ir_eco,16,51229,65462,80.4,0.0,12.1,0,0,62057,55.29,1.26,0.98,column.rst,column derivative of revision 1.2 in a 207.36 x 309.96 um outline with the lanes on the south and north edges; floorplan c01d and clock plan E; spares planned with the pins held in reach; slacks from sign-off; run col1 passed 30 checks and failed the clock-off-corner fault's clean copy on the spare rule
+c02,ir_eco,16,51229,65351,91.1,0.0,11.5,0,0,62057,55.49,1.28,0.98,column.rst,c01 with the spares planned within 23 um; hot-spot stage found nothing over 90% of the 1.6% goal; slacks from sign-off; SIGNOFF PASS with the release bars (run col2); own clock report 364.9 ps latest against 350 ps; not released
