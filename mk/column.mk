@@ -15,7 +15,7 @@ COLUMN_SIGNOFF_OUT := build/signoff/epf_column
 COLUMN_SIGNOFF_CORES ?= 14
 
 .PHONY: column column-floorplan column-place column-ir-estimate column-early column-spares column-cts column-route \
-        column-power-sources column-views column-views-commit column-equivalence column-own-checks column-signoff column-ci
+        column-power-sources column-views column-views-commit column-equivalence column-own-checks column-signoff column-ci column-place-picture
 
 # Run a layout stage: $(call column_stage,OUTPUT,SCRIPT,INPUT,PREFIX,EXTRA_ENV)
 column_stage = @mkdir -p $(COLUMN_LOGS) $(COLUMN_REPORTS); echo "column $(1): log in $(COLUMN_LOGS)/$(1).log"; \
@@ -140,6 +140,16 @@ $(COLUMN_FLOW)/layout.png $(COLUMN_FLOW)/layout_clock.png &: $(call sums,$(COLUM
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(COLUMN_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(COLUMN_LOGS)/picture.log; exit 1; }
 	@test -s $(COLUMN_FLOW)/layout.png -a -s $(COLUMN_FLOW)/layout_clock.png || { echo "column: no picture written"; exit 1; }
+
+# Picture of the placement with the ingress units and replay queues in red
+column-place-picture: $(COLUMN_FLOW)/placed.png
+
+$(COLUMN_FLOW)/placed.png: $(call sums,$(COLUMN_FLOW)/placed.def scripts/block_picture.py)
+	grep -oE '^ *- lane\\\[[0-3]\\\]\.u_(ingress|replay_queue)\S+ \S+_ASAP7_75t_\S+ ' $(COLUMN_FLOW)/placed.def \
+	  | awk '{print $$2}' > $(COLUMN_REPORTS)/south_units.txt
+	$(PYTHON_EXE) scripts/block_picture.py $(COLUMN_FLOW)/placed.def $(COLUMN_REPORTS)/south_units.txt $@ 900 \
+	  $(CELL_LEFS) $(MACRO_LEFS) > $(COLUMN_LOGS)/placed_picture.log 2>&1 || { tail -20 $(COLUMN_LOGS)/placed_picture.log; exit 1; }
+	grep '^block_picture: ' $(COLUMN_LOGS)/placed_picture.log
 
 # Picture of the derivative with its spare cells in red
 $(COLUMN_FLOW)/layout_spares.png: $(call sums,$(COLUMN_FLOW)/ir_eco.def scripts/block_picture.py)

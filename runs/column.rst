@@ -540,3 +540,5 @@ Failed or not checked
   run on c01d alone.
 - The trial layouts have no lines in ``runs.csv``.
 - Release 1.5 has not been run, so c02 is neither handed off nor released.
+- The placement density of c02 is shown by ``doc/images/placed_c02.png``. No congestion map was
+  drawn as a picture, and the congestion of each trial is given by the router's counts above.

@@ -31,3 +31,6 @@ Generated files, committed as made and not edited:
   cells in red.
 - ``ir_margin_map_c02.png``: ``make signoff-figures`` on the whole sign-off run col2 of c02, as
   above.
+- ``placed_c02.png``: ``make column-place-picture`` (``scripts/block_picture.py``) from the placed
+  DEF of c02, with the 684 fenced cells of the ingress units and replay queues in red; it serves
+  as the placement density map of the derivative.
