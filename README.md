@@ -61,7 +61,7 @@ c02's figures come from run col2 at commit `e263ea9` and its own checks (`runs/c
 checks with the benches of revisions 1.1 and 1.2 and of the grade, the flows of the base layout,
 the grade and the column derivative through placement with their floorplan checks and early
 sign-off runs, and the scan and reset simulations. It took 18 minutes in a clean clone of
-`e263ea9` with an empty home folder, inside its 20-minute aim.
+`e0241e3` with an empty home folder, inside its 20-minute aim.
 `doc/layouts.rst` lists the other make targets, `make own-checks` among them; `runs/README.rst`
 gives run times.
 
