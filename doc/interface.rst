@@ -526,9 +526,9 @@ right behind the packet is the first that lane can mask.
      - 8
      - A + 8
 
-While out_ready[0] is held low, lane 0 can neither accept nor retire a block write, and lanes 1 to 3
-go on sending copies to the blocked ports for as long as it stays low. ``doc/integration.rst`` gives
-what the egress queue manager must do meanwhile.
+While out_ready[0] is held low, lane 0 retires only until its output stage is full (three words), so
+a block write can wait, and lanes 1 to 3 go on sending copies to the blocked ports until it retires.
+``doc/integration.rst`` gives what the egress queue manager must do meanwhile.
 
 The configuration flag on lanes 1 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +563,8 @@ in_ready[i] falls. The other lanes go on, with two exceptions.
   younger copies wait behind it, and in_ready[0] falls once lane 0 runs out of room. Lane 0 moves
   again when that lane's out_ready rises. The next stage must not make out_ready[3:1] wait for words
   on lane 0, or the lanes can deadlock.
-- out_ready[0] low holds answers like any other word of lane 0, and keeps a block write from taking
-  effect (see `Time for a block write to take effect`_).
+- out_ready[0] low holds answers like any other word of lane 0, and can keep a block write from
+  taking effect (see `Time for a block write to take effect`_).
 
 
 Reset
