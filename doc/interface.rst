@@ -158,10 +158,11 @@ Handshake
 
 A transfer takes place on a lane at each rising edge of clk at which its valid and ready bits are both
 high. in_ready does not depend on in_valid in the same cycle, and the sender may raise or drop
-in_valid at any edge. Once out_valid[i] is high, out_valid[i] and lane i's out_data hold until the
-transfer. The only exception is reset, which can clear out_valid without a transfer. out_valid does
-not wait for out_ready. While out_valid[i] is low, lane i's out_data keeps the last word transferred
-and carries no meaning.
+in_valid at any edge. It may also change in_desc while in_ready is low, and a transfer takes the
+descriptor present at its edge. Once out_valid[i] is high, out_valid[i] and lane i's out_data hold
+until the transfer. The only exception is reset, which can clear out_valid without a transfer.
+out_valid does not wait for out_ready. While out_valid[i] is low, lane i's out_data carries no
+meaning. It keeps the last word transferred, except from a reset until the lane's next transfer.
 
 A lane holds a copy from the edge that accepts it until the edge that transfers it on the output
 lane, and a configuration packet until its answer is transferred. Outside reset, in_ready[i] is high
