@@ -601,7 +601,9 @@ one edge later too.
      - in_ready is high at this edge for the first time, and a copy offered there is accepted and
        handled normally.
 
-out_valid stays low until the first new copy reaches its output stage.
+If rst_n falls again before edge 5 after its rise, copies accepted up to edge 3 after the new fall
+are dropped, and the table counts from the new fall. out_valid stays low until the first new copy
+reaches its output stage.
 
 A reset in mid-traffic therefore loses the copies in flight, the isolation masks and the block mask,
 and keeps the VLAN and split-horizon tables. A configuration packet that is cut by a reset is not
