@@ -295,8 +295,8 @@ each, two of them mask flip-flops (911 to 913 in e01). The spare flip-flops, one
 e03, m01 and p01, are on no chain, and their inputs and clock pins are tied low. The scan flip-flops
 have a QN output only, so each cell inverts, and a chain of odd length delivers its input inverted.
 These are chains 0, 1, 3, 6, 9 and 12, as in e01. Each chain ends in an AND gate with test_mode, so
-scan_out is 0 while test_mode is 0. test_mode and scan_en are static in each mode. Apply a reset
-after each change of test_mode.
+scan_out is 0 while test_mode is 0. test_mode and scan_en are static in each mode. Change
+test_mode only in a reset, in the order that ``doc/interface.rst`` gives in its Reset section.
 
 p01 keeps each chain's flops, first flop and last flop, but reorders the flops within chains 0 to 13
 (Kempten-EPF specification, Scan and hold recovery). Patterns made for m01 or an earlier layout
@@ -390,12 +390,13 @@ numbers of flops.
 Reset
 -----
 
-rst_n is asynchronous and active low, and is synchronized inside the block. Keep clk running while
-rst_n is low, and hold it low for at least two clk periods. The block goes on transferring for three
-edges after rst_n falls, and the copies it accepts then are dropped. It can accept its first copy at
-the fifth rising edge after rst_n rises. ``doc/interface.rst`` gives the edges in full. When the
-egress queue manager is in reset, hold out_ready low. The block then keeps its words until out_ready
-rises.
+rst_n is asynchronous and active low, and is synchronized inside the block to the selected clock
+(clk, or scan_clk in test mode). Keep that clock running while rst_n is low, and hold it low for at
+least two of its periods. The block goes on transferring for three edges after rst_n falls, and the
+copies it accepts then are dropped. It can accept its first copy at the fifth rising edge after
+rst_n rises. ``doc/interface.rst`` gives the edges in full, and the order of rst_n and test_mode
+when the mode changes. When the egress queue manager is in reset, hold out_ready low. The block then
+keeps its words until out_ready rises.
 
 
 Configuration software

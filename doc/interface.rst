@@ -572,8 +572,10 @@ Reset
 -----
 
 The block has one functional clock domain, and rst_n resets all of it. rst_n is asynchronous at the
-pin and is synchronized to clk, so clk must run while rst_n is low. Hold rst_n low for at least two
-clk periods, so that the synchronizer samples it.
+pin and is synchronized to the selected clock (clk, or scan_clk in test mode), so that clock must
+run while rst_n is low. Hold rst_n low for at least two of its periods, so that the synchronizer
+samples it. Change test_mode only while rst_n is low, from edge 4 after its fall, and keep rst_n low
+for at least two periods of the newly selected clock after the change.
 
 A reset drops all copies and configuration packets in flight, from the input registers through the
 replay queues, banks and reorder buffers to the output stages. It clears the reorder buffers' done
@@ -608,8 +610,7 @@ reaches its output stage.
 A reset in mid-traffic therefore loses the copies in flight, the isolation masks and the block mask,
 and keeps the VLAN and split-horizon tables. A configuration packet that is cut by a reset is not
 answered. A VLAN write leaves its entry wholly old or wholly new, and a split-horizon write changes
-all four copies or none. Entries whose writes were answered keep their values. A reset is also
-needed whenever test_mode changes.
+all four copies or none. Entries whose writes were answered keep their values.
 
 
 Power-up
