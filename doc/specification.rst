@@ -1466,13 +1466,14 @@ an idle block are given in ``doc/interface.rst``.
 Arbitration and throughput
 --------------------------
 
-Each lane offers up to two requests a cycle, its new copy from the input register and the head of its
-replay queue. Each bank's arbiter grants one request a cycle. RMW accesses win over lookups, replay
-heads win over new copies, and the priority among lanes rotates by one each cycle, so a replay head
-waits at most three cycles for its bank outside RMW cycles. Lane 0 leads in the first cycle after
-reset, and the leading lane moves on at each edge whatever the traffic. A new copy that loses is
-pushed into its lane's replay queue at E1, in the cycle of the grant. Each lane has two completion
-ports into its reorder buffer, one for the new copy and one for the replay head.
+Each lane offers up to two requests a cycle, its new copy from the input register and the head of
+its replay queue. Each bank's arbiter grants one request a cycle. RMW accesses win over lookups,
+replay heads win over new copies, and the priority among lanes rotates by one each cycle, so a
+replay head waits at most three cycles for its bank outside RMW cycles. Lane 0 leads at edge a + 5
+(see Reset), the first edge that can grant a copy, and the lead moves from lane i to lane i + 1, and
+from lane 3 to lane 0, at each edge whatever the traffic. A new copy that loses is pushed into its
+lane's replay queue at E1, in the cycle of the grant. Each lane has two completion ports into its
+reorder buffer, one for the new copy and one for the replay head.
 
 in_ready is a flip-flop, so a copy accepted at one edge is scheduled, and pushed if it loses, at the
 next. The value loaded at an edge therefore leaves room for two copies. With q the replay entries and
