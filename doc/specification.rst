@@ -1299,11 +1299,12 @@ The answer of a VLAN write is held until lanes 1 to 3 have retired the copies th
 buffers held when the row write was done. Each of these lanes has an answer-hold counter. At the
 edge at which the SRAM samples the row write, it is loaded with the lane's registered reorder-buffer
 count, less one if the lane retires at that edge. It then counts down at each retire of the lane
-until it reaches zero. The answer retires when the three counters are zero. A second VLAN write
-reloads the counters, which covers what the first still waits for, since each lane retires in order.
-A split-horizon, isolation or block write that lane 0 accepts after the VLAN write retires behind
-the held answer. No copy of lanes 1 to 3 that read the old VLAN entry therefore meets the newer
-split-horizon, isolation or block value, whether or not software waits for the answer.
+until it reaches zero. The answer can retire at the first edge before which all three counters are
+zero, one edge after the last counted copy retires. A second VLAN write reloads the counters, which
+covers what the first still waits for, since each lane retires in order. A split-horizon, isolation
+or block write that lane 0 accepts after the VLAN write retires behind the held answer. No copy of
+lanes 1 to 3 that read the old VLAN entry therefore meets the newer split-horizon, isolation or
+block value, whether or not software waits for the answer.
 
 
 Units
