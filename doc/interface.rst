@@ -510,8 +510,8 @@ so its time is given with out_ready[0] high.
 
 With out_ready high on every lane and lane 0 idle before the block write, the first masked copy
 leaves lanes 1 to 3 eight edges after the edge that accepts the block write, and lane 0 ten edges
-after it. The packet retires at A + 5 and its answer leaves at A + 7, so a lane-0 copy accepted
-right behind the packet is the first that lane can mask.
+after it, when that lane-0 copy meets no bank conflict. The packet retires at A + 5 and its answer
+leaves at A + 7, so a lane-0 copy accepted right behind the packet is the first that lane can mask.
 
 .. list-table::
    :header-rows: 1
