@@ -431,10 +431,10 @@ every lane. A block read (opcode 7) answers with the mask. Answers are not maske
 after each reset, so until the first block write the block filters as release 1.0 does.
 
 A block write takes effect only after lane 0 has accepted it and retired every older lane-0 copy.
-While out_ready[0] is held low, lane 0 retires only until its output stage is full (three words), so
-a block write can wait, and lanes 1 to 3 go on sending copies to the failed port until it retires. A
-block write behind a VLAN write also waits for that write's held answer. Follow these rules while a
-block write waits:
+While out_ready[0] is held low, lane 0 retires a block write if it holds at most one older copy or
+packet. Otherwise the write waits until out_ready[0] rises, and lanes 1 to 3 go on sending copies to
+the failed port until it retires. A block write behind a VLAN write also waits for that write's held
+answer. Follow these rules while a block write waits:
 
 - Keep out_ready[0] high and take lane 0's words, even while the failed port's queue is full.
 - Drop the copies for the failed port yourself until the mask has taken effect on every lane.

@@ -527,8 +527,9 @@ leaves at A + 7, so a lane-0 copy accepted right behind the packet is the first 
      - 8
      - A + 8
 
-While out_ready[0] is held low, lane 0 retires only until its output stage is full (three words), so
-a block write can wait, and lanes 1 to 3 go on sending copies to the blocked ports until it retires.
+While out_ready[0] is held low, lane 0 retires a block write if it holds at most one older copy or
+packet. Otherwise the write waits until out_ready[0] rises, and lanes 1 to 3 go on sending copies to
+the blocked ports until it retires.
 ``doc/integration.rst`` gives what the egress queue manager must do meanwhile.
 
 The configuration flag on lanes 1 to 3
