@@ -267,9 +267,9 @@ covers it.
        run alone the block_stall case caught it too (a copy younger than the write left unmasked).
    * - R21
      - While the egress queue manager holds out_ready[0] low, for instance because the failed
-       port's queue is full, lane 0 can neither accept nor retire the block write. Lanes 1 to 3
-       keep sending copies to the failed port for as long as it stays low, so the mask does not take
-       effect within a few cycles.
+       port's queue is full, a block write can wait in lane 0 (``doc/interface.rst``, Time for a
+       block write to take effect), and lanes 1 to 3 keep sending copies to the failed port until it
+       retires, so the mask may not take effect within a few cycles.
      - medium
      - The time to take effect is given with out_ready[0] high. The queue manager must keep taking
        lane 0's words while a block write waits and drop the copies for the failed port itself
